@@ -105,6 +105,42 @@ proc port_buffer_input {bterm} {
   return $found
 }
 
+# Remove the tie cells, buffers and inverters that drive only a net without loads, back along
+# their inputs, and the nets left empty
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] != 0} {
+      return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^(TIE|BUF|INV|HB)} $master_name]} {
+        return
+      }
+      if {![string match TIE* $master_name]} {
+        set next [[$inst getFirstInput] getNet]
+      }
+      puts "scan_stitch: removed [$inst getName] ($master_name), which drove only [$net getName]"
+      odb::dbInst_destroy $inst
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    set net $next
+  }
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 if {![info exists scan_by_clock_leaf]} {
@@ -240,38 +276,23 @@ dict for {domain chains} $scan_chains {
       }
     }
 
-    # Drive scan_out from the last flop, through the port's buffer where repair has added one, and
-    # drop a tie cell that the port leaves without loads
+    # Drive scan_out from the last flop, through the buffers in front of the port, and remove the
+    # tie cell and buffers that drove the port before, so that no net named like the port keeps a
+    # second driver in a written netlist
     set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set buffer_input ""
-    if {$scan_by_clock_leaf} {
-      set buffer_input [port_buffer_input $out_port]
-    }
+    set buffer_input [port_buffer_input $out_port]
     if {$buffer_input ne ""} {
+      set old_net [$buffer_input getNet]
       $buffer_input disconnect
       $buffer_input connect $previous
     } else {
       set old_net [$out_port getNet]
       $out_port disconnect
       $out_port connect $previous
-      if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-        set loads 0
-        foreach iterm [$old_net getITerms] {
-          if {[$iterm isInputSignal]} {
-            incr loads
-          }
-        }
-        if {$loads == 0} {
-          foreach iterm [$old_net getITerms] {
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-              odb::dbInst_destroy [$iterm getInst]
-            }
-          }
-          if {[llength [$old_net getITerms]] == 0} {
-            odb::dbNet_destroy $old_net
-          }
-        }
-      }
+    }
+    # A restitch after the tree leaves load-less buffers to the global routing stage (see below).
+    if {!$scan_by_clock_leaf} {
+      remove_dead_drivers $old_net
     }
     puts "scan_stitch: chain $chain on $domain, [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
     puts $report "$chain $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
