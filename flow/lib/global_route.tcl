@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 load_stage $build_dir/7_cts.odb
 source flow/$design/clock.tcl
 
+# Propagate the tree's clocks
+# Once the tree stage has stored the reference pin, the constraints count port delays from it, and
+# that branch leaves the clocks ideal.
+set_propagated_clock [all_clocks]
+
 # Remove signal buffers that drive nothing
 # Restitching the scan chains after the tree leaves the buffers of some old scan links without
 # loads. They are removed here, in a session whose resizer has not yet seen them.

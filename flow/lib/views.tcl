@@ -39,6 +39,10 @@ foreach file $::env(SDC_FILES) {
   read_sdc $copy
 }
 
+# Propagate the tree's clocks
+# The constraints' reference-pin branch leaves them ideal, and the model must carry the tree.
+set_propagated_clock [all_clocks]
+
 # Write the timing model
 # The model takes the tree's own latency into its arcs, and no source latency beside it.
 set_clock_latency -source 0 [all_clocks]
