@@ -75,6 +75,15 @@ module bunting_rtu_tb;
   // Cycles that held results of copies wait, long enough for every copy to reach that result
   localparam int COPY_HOLD_CYCLES = 400;
 
+  // Take rate of four-child results while no pop can take a stack bank. Each
+  // such result reserves two frames a bank while it is in the event pipeline,
+  // and a result is taken only while the queue and those reservations come to
+  // at most two frames a bank, so the partition takes two every five cycles.
+  // The first results of a burst fill the top's result queues and meet the
+  // pops made with the credits in hand, so only the last ones are timed.
+  localparam int WIDE_TIMED = 20;
+  localparam int WIDE_LIMIT_CYCLES = WIDE_TIMED * 5 / 2 + 2;
+
   // Result kinds
   localparam logic [1:0] KIND_INTERNAL = 2'd0;
   localparam logic [1:0] KIND_PRIMITIVE_HIT = 2'd1;
@@ -273,6 +282,12 @@ module bunting_rtu_tb;
   int           strays_on_blas;
   logic         tag_blas_stray [512];
 
+  // Results timed at the pipe ports in a burst
+  logic   wide_timing;
+  int     wide_taken;
+  int     wide_four;
+  longint wide_cycle [PARTITION_SLOTS];
+
   // Turnaround
   longint last_noisy_cycle;
   int     turnaround_checks;
@@ -463,6 +478,9 @@ module bunting_rtu_tb;
     strays_seen        = 0;
     strays_on_transform = 0;
     strays_on_blas     = 0;
+    wide_timing        = 1'b0;
+    wide_taken         = 0;
+    wide_four          = 0;
     tag_count          = 512;
     copy_count         = BLOCK_SLOTS;
     rays_dropped       = 0;
@@ -746,6 +764,12 @@ module bunting_rtu_tb;
     end
     tag_node_outstanding[tag] = 1'b0;
     id = tag_ray[tag];
+    if (wide_timing && wide_taken < PARTITION_SLOTS) begin
+      wide_cycle[wide_taken] = cycle;
+      if (data[10:9] == KIND_INTERNAL && data[14:11] == 4'hF)
+        wide_four++;
+      wide_taken++;
+    end
     if (id == trace_ray)
       $display("[%0d] trace 0x%04h: pipe%0d result kind %0d 0x%024h", cycle, id, k, data[10:9], data);
 
@@ -1430,19 +1454,11 @@ module bunting_rtu_tb;
     wait_drained(DRAIN_LIMIT_CYCLES);
   endtask
 
-  // Fill every slot of the enabled partition with copies of one ray, held
-  // at the pipes until the last one is placed. The copies start together and
-  // follow one walk, so the partition meets results of one kind from many
-  // slots close together. The copies differ in the low byte of t_max, which keeps the key and stays
-  // above every distance that the ray meets. Results of the held kinds wait
-  // at the pipes for a while longer, so that every copy's result of that
-  // kind reaches the partition in one burst.
-  task automatic run_copies(input string name, input int index, input logic [3:0] held_kinds);
-    int refused;
-    load_scene(name);
-    if (current_root != scene_info[0])
-      set_root(scene_info[0]);
-    pipe_hold = 1'b1;
+  // Queue a copy of one ray of the loaded scene for every slot of a
+  // partition. The copies differ in the low byte of t_max, which keeps the
+  // key and stays above every distance that the ray meets, so they all
+  // follow one walk.
+  task automatic queue_copies(input int index);
     for (int n = 0; n < PARTITION_SLOTS; n++) begin
       logic [255:0] ray;
       logic [159:0] expected;
@@ -1457,6 +1473,21 @@ module bunting_rtu_tb;
         expected[55:24] = ray[223:192];
       queue_ray(ray, expected);
     end
+  endtask
+
+  // Fill every slot of the enabled partition with copies of one ray, held
+  // at the pipes until the last one is placed. The copies start together,
+  // so the partition meets results of one kind from many slots close
+  // together. Results of the held kinds wait at the pipes for a while
+  // longer, so that every copy's result of that kind reaches the partition
+  // in one burst.
+  task automatic run_copies(input string name, input int index, input logic [3:0] held_kinds);
+    int refused;
+    load_scene(name);
+    if (current_root != scene_info[0])
+      set_root(scene_info[0]);
+    pipe_hold = 1'b1;
+    queue_copies(index);
     source_enable = 1'b1;
     refused = 0;
     while (refused < 100) begin
@@ -1476,6 +1507,47 @@ module bunting_rtu_tb;
     end
     wait_drained(DRAIN_LIMIT_CYCLES);
     $display("[%0d] %0d copies of %s ray %0d returned", cycle, PARTITION_SLOTS, name, index);
+  endtask
+
+  // Fill every slot of the enabled partition with copies of a ray whose
+  // first result hits four children, and hold those results at the pipes.
+  // Once every copy has sent its request, the pipes refuse all requests and
+  // release the results together, so no pop can take a stack bank after the
+  // credits in hand are spent. Time the last results at the pipe ports.
+  task automatic run_wide_results(input string name, input int index);
+    int     sent;
+    longint span;
+    load_scene(name);
+    if (current_root != scene_info[0])
+      set_root(scene_info[0]);
+    pipe_hold_kinds = 4'h1 << KIND_INTERNAL;
+    sent = node_requests;
+    queue_copies(index);
+    source_enable = 1'b1;
+    while (node_requests - sent < PARTITION_SLOTS)
+      @(posedge clk);
+
+    // Refuse requests, then release the held results
+    pipe_hold = 1'b1;
+    wait_cycles(pipe_latency_max + 4);
+    wide_taken      = 0;
+    wide_four       = 0;
+    wide_timing     = 1'b1;
+    pipe_hold_kinds = 4'h0;
+    while (wide_taken < PARTITION_SLOTS)
+      @(posedge clk);
+    wide_timing = 1'b0;
+    span = wide_cycle[PARTITION_SLOTS - 1] - wide_cycle[PARTITION_SLOTS - 1 - WIDE_TIMED];
+    $display("[%0d] %0d of %0d held results hit four children, the last %0d taken in %0d cycles, limit %0d",
+             cycle, wide_four, PARTITION_SLOTS, WIDE_TIMED, span, WIDE_LIMIT_CYCLES);
+    if (wide_four != PARTITION_SLOTS)
+      fail($sformatf("%s ray %0d gives %0d results with four hit children, expected %0d",
+                     name, index, wide_four, PARTITION_SLOTS));
+    if (span > longint'(WIDE_LIMIT_CYCLES))
+      fail($sformatf("partition takes %0d four-child results in %0d cycles with no pop, limit %0d",
+                     WIDE_TIMED, span, WIDE_LIMIT_CYCLES));
+    pipe_hold = 1'b0;
+    wait_drained(DRAIN_LIMIT_CYCLES);
   endtask
 
   // Send rays while the pipes hold back every result of the given kinds
@@ -1578,6 +1650,9 @@ module bunting_rtu_tb;
     transform_latency_min = 12;
     transform_latency_max = 12;
     run_copies("tied_keys", 23, 4'h0);
+
+    // The same results with every pop held, at the queues' rate
+    run_wide_results("tied_keys", 23);
 
     // Primitive hits of every slot back to back, each the ray's only hit
     run_copies("deep_tree", 4, 4'b0010);
