@@ -815,16 +815,21 @@ uncertainty.
      - 5 ns
      - 10000 - 5000 - 32 = 4968 ps
    * - Partition ports
-     - 850 ps
-     - 1066.67 - 850 - 32 = 184 ps
+     - 800 ps
+     - 1066.67 - 800 - 32 = 234.67 ps
    * - Every port in ``shift``
      - 5 ns
      - 4968 ps
 
-Inside a partition, a port path is one edge register placed at the pin, so 184 ps covers the clock-to-output or the
-setup and the short wire. The top then has 850 ps for the spine path between a partition's edge register and its own
-register at the far end. The inside figures include the input buffer, the wire and the setup of the edge register. An
-output register may take the incoming ready as its load enable, within the same inside figure.
+Inside a partition, a port path is one edge register placed at the pin, so 234.67 ps covers the clock-to-output or
+the setup and the short wire. The top then has 800 ps for the spine path between a partition's edge register and its
+own register at the far end. The inside figures include the input buffer, the wire and the setup of the edge register.
+An output register may take the incoming ready as its load enable, within the same inside figure.
+
+For hold, a partition's data input takes at least 20 ps outside, in both modes: every such input comes from a register
+through its clock-to-output and at least one buffered wire of the spine. Its outputs and the top's own ports take no
+minimum outside delay. The top times the hold of each partition input against the partition's timing model, so it
+must deliver those 20 ps, which its spine wires give with room.
 
 Clock domain crossings are bounded by a maximum delay of one ``clk`` period with no hold check. Each such exception
 carries its reason in the constraints.

@@ -27,11 +27,13 @@ sdc = ["flow/traversal_partition/shift.sdc"]
 
 # Boundary ports in func
 # Each port has an edge register on both sides. The top's half of the path crosses up to 400 um of
-# spine to a far-end register and gets 800 ps, which leaves 234.67 ps inside the partition.
+# spine to a far-end register and gets 800 ps, which leaves 234.67 ps inside the partition. An input
+# comes from a register through at least its clock-to-output and one buffered wire, so it takes at
+# least 20 ps outside.
 [[timing.port]]
 name = ["node_*", "transform_*", "ray_*", "hit_*", "tlas_root*", "wake", "busy", "stray_response"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.02, 0.8]
 output_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -50,6 +52,15 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Data inputs in scan shift, half the shift period outside and at least 20 ps, as in func
+[[timing.port]]
+name = ["node_*", "transform_*", "ray_*", "hit_*", "tlas_root*", "wake"]
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -35,6 +35,11 @@ proc load_stage {database} {
   # Take clock wire parasitics from M5, where the tree is routed, instead of the platform's generic estimate
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+  # Keep free sites beside each cell wherever cells are legalized, where the level asks for it
+  if {[info exists ::detail_padding]} {
+    set_placement_padding -global -left $::detail_padding -right $::detail_padding
+  }
   read_flow_constraints
 }
 

@@ -5,7 +5,11 @@ load_stage $build_dir/4_scan.odb
 source flow/$design/clock.tcl
 
 # Place the cells around the fixed macros
-global_placement -density $place_density -timing_driven -routability_driven
+set padding {}
+if {[info exists global_padding]} {
+  set padding [list -pad_left $global_padding -pad_right $global_padding]
+}
+global_placement -density $place_density -timing_driven -routability_driven {*}$padding
 
 # Stitch the scan chains by location
 source flow/lib/scan_stitch.tcl

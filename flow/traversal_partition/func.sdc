@@ -41,11 +41,18 @@ if {[info exists ::port_reference_pin]} {
 }
 set boundary_outside 800
 
+# Minimum input delay
+# Every data input comes from a register on the far side of the spine through at least its clock-to-output
+# and one buffered wire, so it takes 20 ps outside at the least. With no minimum, hold repair at FF put
+# two or three buffers on each receive-queue input, whose delay at SS then broke setup by up to 71 ps
+# (run C04). The top times each input's hold against the partition's model.
+set boundary_min_in 20
+
 # Node request and result
 set node_inputs [get_ports {node_req_credit node_rsp_valid node_rsp_data*}]
 set node_outputs [get_ports {node_req_valid node_req_data* node_rsp_credit}]
 set_input_delay {*}$outside -max $boundary_outside $node_inputs
-set_input_delay {*}$outside -min 0 $node_inputs
+set_input_delay {*}$outside -min $boundary_min_in $node_inputs
 set_output_delay {*}$outside -max $boundary_outside $node_outputs
 set_output_delay {*}$outside -min 0 $node_outputs
 
@@ -53,7 +60,7 @@ set_output_delay {*}$outside -min 0 $node_outputs
 set transform_inputs [get_ports {transform_req_accept transform_rsp_valid transform_rsp_data*}]
 set transform_outputs [get_ports {transform_req_valid transform_req_data* transform_rsp_credit}]
 set_input_delay {*}$outside -max $boundary_outside $transform_inputs
-set_input_delay {*}$outside -min 0 $transform_inputs
+set_input_delay {*}$outside -min $boundary_min_in $transform_inputs
 set_output_delay {*}$outside -max $boundary_outside $transform_outputs
 set_output_delay {*}$outside -min 0 $transform_outputs
 
@@ -61,7 +68,7 @@ set_output_delay {*}$outside -min 0 $transform_outputs
 set ray_inputs [get_ports {ray_valid ray_data* ray_slot* hit_accept}]
 set ray_outputs [get_ports {ray_credit hit_valid hit_data* hit_slot*}]
 set_input_delay {*}$outside -max $boundary_outside $ray_inputs
-set_input_delay {*}$outside -min 0 $ray_inputs
+set_input_delay {*}$outside -min $boundary_min_in $ray_inputs
 set_output_delay {*}$outside -max $boundary_outside $ray_outputs
 set_output_delay {*}$outside -min 0 $ray_outputs
 
@@ -69,7 +76,7 @@ set_output_delay {*}$outside -min 0 $ray_outputs
 set status_inputs [get_ports {tlas_root* wake}]
 set status_outputs [get_ports {busy stray_response}]
 set_input_delay {*}$outside -max $boundary_outside $status_inputs
-set_input_delay {*}$outside -min 0 $status_inputs
+set_input_delay {*}$outside -min $boundary_min_in $status_inputs
 set_output_delay {*}$outside -max $boundary_outside $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 

@@ -35,4 +35,10 @@ set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Placement
+# The first detailed route (run C02) met 21,988 violations, mostly M2 end-of-line keep-outs and shorts
+# and M3 spacing, where placed cells filled up to 83% of 10 um bins. Every legalization therefore
+# keeps one free site beside each cell. Padding global placement as well (run C03) spread the port
+# registers away from their pins and cost 18 ps of setup and 0.7 points of utilization after the tree.
 set place_density 0.60
+set detail_padding 1
+

@@ -35,11 +35,18 @@ if {[info exists ::port_reference_pin]} {
 } else {
   set outside [at_mean_arrival clk]
 }
-set shift_inputs [get_ports {node_req_credit node_rsp_valid node_rsp_data* transform_req_accept
-  transform_rsp_valid transform_rsp_data* ray_valid ray_data* ray_slot* hit_accept tlas_root* wake scan_in* scan_en}]
+set data_inputs [get_ports {node_req_credit node_rsp_valid node_rsp_data* transform_req_accept
+  transform_rsp_valid transform_rsp_data* ray_valid ray_data* ray_slot* hit_accept tlas_root* wake}]
+set scan_inputs [get_ports {scan_in* scan_en}]
 set shift_outputs [all_outputs]
-set_input_delay {*}$outside -max 5000 $shift_inputs
-set_input_delay {*}$outside -min 0 $shift_inputs
+set_input_delay {*}$outside -max 5000 $data_inputs
+set_input_delay {*}$outside -max 5000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+
+# Minimum input delay
+# A data input comes from a register through at least its clock-to-output and one buffered wire,
+# in shift as in func, so it takes 20 ps outside at the least.
+set_input_delay {*}$outside -min 20 $data_inputs
 set_output_delay {*}$outside -max 5000 $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs
 
