@@ -52,7 +52,7 @@ define run
 	  echo "run: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: FORCE kit synth floorplan pdn scan gpl place cts grt route final gds views picture ci ci-function ci-function-top ci-function-partition ci-partition ci-top ci-flow check-floorplan \
+.PHONY: FORCE kit synth floorplan pdn scan gpl place cts grt route eco final gds views picture ci ci-function ci-function-top ci-function-partition ci-partition ci-top ci-flow check-floorplan \
 	check-floorplan-gpl early early-gpl early-top signoff-design signoff-partition signoff-top signoff synth-top clean-design
 
 # Kit run-time copies
@@ -161,9 +161,19 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.hash
 
 route: $(BUILD)/8_route.odb
 
+# 8 Timing and routing ECO on the extracted wires
+$(BUILD)/8_eco.hash: FORCE $(BUILD)/8_route.odb
+	$(call hash,$(BUILD)/8_route.odb $(COMMON) $(LIB)/eco.tcl $(LIB)/report.tcl $(DESIGN_DIR)/clock.tcl $(SDC))
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
+	$(call run,8_eco,$(OPENROAD) $(LIB)/eco.tcl)
+	@grep "^eco: " $(LOGS)/8_eco.log
+
+eco: $(BUILD)/8_eco.odb
+
 # 9 Fill, final database and exchange files
-$(BUILD)/9_final.hash: FORCE $(BUILD)/8_route.odb
-	$(call hash,$(BUILD)/8_route.odb $(COMMON) $(LIB)/finish.tcl $(LIB)/report.tcl $(SDC))
+$(BUILD)/9_final.hash: FORCE $(BUILD)/8_eco.odb
+	$(call hash,$(BUILD)/8_eco.odb $(COMMON) $(LIB)/finish.tcl $(LIB)/report.tcl $(SDC))
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.hash
 	$(call run,9_final,$(OPENROAD) $(LIB)/finish.tcl)

@@ -2,11 +2,16 @@
 
 source flow/lib/load.tcl
 
-# Open the routed design
+# Open the routed design after its ECO
 lappend vt_list SLVT
 lappend vt_tags SL
 set ::clock_tree_built 1
-load_stage $build_dir/8_route.odb
+load_stage $build_dir/8_eco.odb
+
+# Propagate the tree's clocks
+# Once the tree stage has stored the reference pin, the constraints count port delays from it, and
+# that branch leaves the clocks ideal.
+set_propagated_clock [all_clocks]
 
 # Fill the rows
 # Plain fillers carry no metal beyond the rails. Decap cells have M1 shapes of their own, which
@@ -45,6 +50,7 @@ foreach scene [dict keys $corner_files] {
 # The port delays count from the register nearest the mean arrival, which is chosen when the
 # constraints are read, so they are read once more now that the wires are known.
 read_flow_constraints
+set_propagated_clock [all_clocks]
 
 # Reports
 set report_stage 9_final
