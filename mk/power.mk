@@ -8,7 +8,7 @@ POWER_OUT ?= build/power
 
 # Shares of full-load standard-cell power from the bench's workload, idle and partial runs
 power-share: $(KIT_STAMP)
-	python3 scripts/power_share.py --partition-db $(POWER_PARTITION_DB) --top-db $(POWER_TOP_DB) --out $(POWER_OUT)
+	python3 scripts/power_share.py --partition-db $(POWER_PARTITION_DB) --top-db $(POWER_TOP_DB) --out $(POWER_OUT) --jobs $(THREADS)
 
 # Drop map of both levels at 1.25 times full load, from the last power-share run
 ir-map:

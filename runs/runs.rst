@@ -63,13 +63,43 @@ something.
    * - C02
      - partition
      - 005fade
-     - detailed route, running
+     - detailed route, stopped in the third pass (slack after global route repair, timed with ideal clocks)
      - -6.1
      - -17.5
      - 5.3
      - 0
-     - 21988 (first pass)
+     - 4191 (third pass at 70%)
      - 7684
+   * - C03
+     - partition
+     - 55e5190
+     - global route, stopped (slack after the tree stage)
+     - -50.9
+     - -6875.0
+     - -15.8
+     -
+     -
+     - 7845
+   * - C04
+     - partition
+     - 55e5190
+     - global route, stopped (slack after the tree stage)
+     - -71.4
+     - -18515.2
+     - 0.0
+     -
+     -
+     - 7685
+   * - C05
+     - partition
+     - 1b04ead
+     - detailed route, stopped after the first pass (slack after global route repair)
+     - -28.9
+     - -459.6
+     - -3.8
+     - 0
+     - 22550 (first pass, stopped)
+     - 7629
    * - T01
      - top
      - bdcf099
@@ -120,6 +150,16 @@ something.
      -
      -
      -
+   * - T06
+     - top
+     - 55e5190
+     - clock tree on interim views of the globally routed partition
+     - -65.1
+     - -307.9
+     - 0.0
+     -
+     -
+     - 10212
    * - V01
      - both levels
      - 005fade
@@ -134,6 +174,16 @@ something.
      - both levels
      - 005fade
      - power shares, IR map, SLVT share and port clocks, before routing
+     -
+     -
+     -
+     -
+     -
+     -
+   * - V02
+     - both levels
+     - bca7008
+     - mutants, scan shift simulation, and power shares, IR map, SLVT share and port clocks after global routing
      -
      -
      -
@@ -172,12 +222,17 @@ Records
    P02_partition_place
    C01_partition_clock_and_route
    C02_partition_route
+   C03_partition_padding
+   C04_partition_input_hold
+   C05_partition_route
    T01_top_place
    T02_top_global_route
    T03_top_place_and_grid
    T04_top_global_route
    T05_top_clock_tree
+   T06_top_clock_tree
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks
    W01_power_ir_vt_estimates
+   V02_mutants_scan_and_figures

@@ -160,7 +160,7 @@ def cell_models(models_dir):
     return [cells, gates]
 
 
-def build_simulation(sim_dir, netlists, models):
+def build_simulation(sim_dir, netlists, models, jobs):
     design = json.load(open("designs/bunting_rtu.json"))
     bench = [need(path) for path in design["bench"]["files"]]
     macros = [need(path) for path in ("tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram_256x64.sv")]
@@ -192,7 +192,7 @@ def build_simulation(sim_dir, netlists, models):
             stream.write(f'tracing_off -file "{path}"\n')
         stream.write(f'tracing_on -file "{bench_top}" -lines {first}-{last}\n')
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "power_trace", "-j", "1",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "power_trace", "-j", str(jobs),
                "--Mdir", os.path.join(sim_dir, "obj"), "-o", "sim", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
                control] + models + macros + netlists + bench + [wrapper]
     run(command, os.path.join(sim_dir, "build.log"))
@@ -382,6 +382,7 @@ def main():
     parser.add_argument("--out", default="build/power")
     parser.add_argument("--activity", help="read the activity files of an earlier run from this folder")
     parser.add_argument("--period-ns", default="1.06667")
+    parser.add_argument("--jobs", type=int, default=1, help="threads of the simulation build")
     options = parser.parse_args()
     os.chdir(ROOT)
 
@@ -425,7 +426,7 @@ def main():
     else:
         models = cell_models(os.path.join(work, "models"))
         netlists = [levels["traversal_partition"]["netlist"], levels["bunting_rtu"]["netlist"]]
-        binary = build_simulation(os.path.join(work, "sim"), netlists, models)
+        binary = build_simulation(os.path.join(work, "sim"), netlists, models, options.jobs)
         traces, length = simulate(binary, os.path.join(work, "sim"), options.period_ns)
 
         # Turn the traced nets into pin activity for each level and instance

@@ -1,0 +1,95 @@
+C05: partition with a 20 ps minimum input delay
+===============================================
+
+C05 rebuilt the partition from the floorplan with three changes against C02. Every legalization keeps one free site
+beside each cell (from C04), every stage after the tree propagates the clocks, and the data inputs take at least
+20 ps outside (from C04's finding). Global routing holds back C02's share of each layer. The RTL, outline and thread
+count (8) were those of C02.
+
+Hold repair at the tree stage now needs 1,639 buffers, against 2,538 in C04, and the receive-queue inputs keep most of
+their setup:
+
+::
+
+   [INFO RSZ-0046] Found 1762 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1639 hold buffers.
+   report: 45437 cells (11066 flops, 11064 scan flops, 120 clock gates, 9313 buffers), 3198 taps, 4 macros
+   report: core 122.58 x 183.60 um, cell area 7619 um2, utilization 54.3%
+   report: setup slow WNS -30.4 ps TNS -68.5 ps, fast WNS 0.0 ps
+   report: hold fast WNS 0.0 ps TNS 0.0 ps, slow WNS 0.0 ps (propagated clocks)
+   cts: slow insertion delay mean 360.2 ps, earliest 289.8 ps, latest 406.8 ps, skew 117.1 ps
+   cts: 2042 port registers, farthest 40.9 ps from the slow mean (u_stack_controller.g_bank[1].u_bank.enable$_SDFF_PP0_/CLK)
+
+Global routing had no overflow. Timed on the global routes with propagated clocks, setup lost about 50 ps against the
+placement estimate, and repair brought most of it back:
+
+::
+
+   M3              641464        323278           50.40%             0 /  0 /  0
+   route: global route, setup slow WNS -82.0 ps TNS -7383.8 ps, hold fast WNS -6.5 ps TNS -14.7 ps, hold slow WNS -10.6 ps
+   route: after repair, setup slow WNS -28.9 ps TNS -459.6 ps, hold fast WNS -3.8 ps TNS -3.8 ps, hold slow WNS -11.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C02
+     - C04
+     - C05
+   * - Hold buffers at the tree stage
+     - 2,349
+     - 2,538
+     - 1,639
+   * - Setup WNS / TNS at SS after the tree stage (ps)
+     - -32.9 / -1993.6
+     - -71.4 / -18515.2
+     - -30.4 / -68.5
+   * - Utilization after the tree stage
+     - 54.6%
+     - 54.6%
+     - 54.3%
+   * - Setup WNS / TNS at SS after global route repair (ps)
+     - -6.1 / -17.5 (ideal clocks)
+     - stopped
+     - -28.9 / -459.6
+   * - Hold WNS at FF / SS after global route repair (ps)
+     - +5.3 / +40.5 (ideal clocks)
+     - stopped
+     - -3.8 / -11.5
+
+The padding did not keep the densest bins down once the tree and repair had added their cells. At global routing the
+densest 10 um bin held 82% cell area and 23 bins held more than 70%, as in C02, most of them over the slot table in
+the middle of the core and beside the east-edge pins. With one free site on each side, such a bin is full.
+
+After global routing repair the partition holds 45,551 cells and 7,629 um2 of cell area, and cells, taps and macros
+fill 54.4% of the core, within the 54% +/- 1 that the outline is set for. Detailed routing adds no cells.
+
+The SRAM enable paths of design review DR-12 keep their slack after the tree (propagated clocks, placement
+parasitics):
+
+::
+
+   report: enable u_ray_store.u_active.u_macro/ce_in slack 753.6 ps from u_ray_store.active_enable$_SDFF_PP0_/QN
+   report: enable u_ray_store.u_world.u_macro/ce_in slack 753.1 ps from u_ray_store.u_world.enable$_SDFF_PP0_/QN
+   report: enable u_stack_controller.g_bank[0].u_bank.u_macro/ce_in slack 755.8 ps from u_stack_controller.g_bank[0].u_bank.enable$_SDFF_PP0_/QN
+   report: enable u_stack_controller.g_bank[1].u_bank.u_macro/ce_in slack 814.8 ps from u_stack_controller.g_bank[1].u_bank.enable$_SDFF_PP0_/QN
+
+Detailed routing
+----------------
+
+The first routing pass took 48 min at 8 threads and ended with 22,550 violations, as C02's (21,988 in 46 min), and
+again half of them on M2:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 22550.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing       97    519      0   1865      0    678      0    266      0     14
+   Recheck              4   2304      0   1504      0    513      0    121      0      5
+   Short                0   2053    101    978     39    689     31    223      5     37
+   eolKeepOut           0   5268      0   1381      0   1237      0    153      0     13
+
+The violations grew evenly while the pass worked across the core (6,189 at 30%, 11,502 at 60%, 14,987 at 90%), so
+they come from the whole core and not from the densest bins. C02 needed three passes and more than two and a half
+hours to come down to about 4,200, and this run would have followed it, so it was stopped after the first pass. The
+partition has therefore no routed database, GDS, views or sign-off run from this run.
