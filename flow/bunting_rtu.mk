@@ -8,12 +8,13 @@ export PARTITION_LEF ?= build/traversal_partition/traversal_partition.lef
 export PARTITION_LIB_SS ?= build/traversal_partition/traversal_partition_SS.lib
 export PARTITION_LIB_FF ?= build/traversal_partition/traversal_partition_FF.lib
 
-.PHONY: floorplan-top pdn-top place-top bumps-top grid-ir-top route-top partition-views-interim
+.PHONY: floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
+	partition-views-interim
 
-# Interim partition views from a placed partition, until its routed views exist
+# Interim partition views from a placed or globally routed partition, until its routed views exist
 # Point the top at them with PARTITION_LEF, PARTITION_LIB_SS and PARTITION_LIB_FF. Every figure that
-# rests on them rests on an abstract of the placed partition.
-INTERIM := build/$(TOP_DESIGN)_partition_interim
+# rests on them rests on an abstract of the unrouted partition.
+INTERIM ?= build/$(TOP_DESIGN)_partition_interim
 PARTITION_SOURCE_DB ?= build/traversal_partition/6_place.odb
 
 partition-views-interim:
@@ -36,6 +37,18 @@ pdn-top:
 
 place-top:
 	$(MAKE) DESIGN=$(TOP_DESIGN) place
+
+cts-top:
+	$(MAKE) DESIGN=$(TOP_DESIGN) cts
+
+grt-top:
+	$(MAKE) DESIGN=$(TOP_DESIGN) grt
+
+final-top:
+	$(MAKE) DESIGN=$(TOP_DESIGN) final
+
+gds-top:
+	$(MAKE) DESIGN=$(TOP_DESIGN) gds
 
 bumps-top:
 	$(MAKE) DESIGN=$(TOP_DESIGN) $(TOP_BUILD)/bumps.toml
@@ -72,9 +85,18 @@ $(BUILD)/reports/grid_ir.txt: $(BUILD)/6_place.odb $(TOP_FLOW)/grid_ir.tcl scrip
 	$(call run,grid_ir,$(OPENROAD) $(TOP_FLOW)/grid_ir.tcl)
 	@grep "^grid_ir:" $(LOGS)/grid_ir.log | tee $@
 
-# Global route and the signals at each cut
-$(BUILD)/reports/cut_table.txt: $(BUILD)/6_place.odb $(TOP_FLOW)/global_route.tcl
-	$(call run,global_route,$(OPENROAD) $(TOP_FLOW)/global_route.tcl)
+# Signals at each cut of the flow's global route
+$(BUILD)/reports/cut_table.txt: $(BUILD)/8_grt.odb $(TOP_FLOW)/global_route.tcl
+	$(call run,global_route,ROUTE_STAGE=8_grt $(OPENROAD) $(TOP_FLOW)/global_route.tcl)
 	@sed -n '/^global_route: cut table/,$$p' $(LOGS)/global_route.log | tee $@
+
+# GDS with the partitions' own layout
+# The sign-off feed points are built beside it, so that sign-off can compare them with the committed copy.
+PARTITION_GDS ?= build/traversal_partition/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/9_final.odb $(TOP_FLOW)/stream_gds.py $(PARTITION_GDS) $(BUILD)/bumps.toml
+	$(call run,gds,$(PYTHON_EXE) $(TOP_FLOW)/stream_gds.py $(BUILD)/9_final.def $@.tmp $(DESIGN) $(PARTITION_LEF) $(PARTITION_GDS))
+	@mv $@.tmp $@
+	@grep "^stream: " $(LOGS)/gds.log
 
 endif

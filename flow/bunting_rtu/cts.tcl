@@ -13,36 +13,10 @@ source flow/$design/clock.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Insertion delay inside the partition
-# The partition's timing model carries its own tree in every arc, and its clock pin gives the
-# earliest and latest register in min_clock_tree_path and max_clock_tree_path. A model written
-# before the partition's tree has ideal arcs, and its latest figure then reads the unbuffered
-# clock net, longer than a period, so it counts as zero.
-set partition_insertion 0.0
-set figures {}
-set kind ""
-set in_clock_pin 0
-set handle [open [lindex [macro_libs SS] 0]]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*pin\("?clk"?\)} $line]} {
-    set in_clock_pin 1
-  } elseif {$in_clock_pin && [regexp {^\s*pin\(} $line]} {
-    break
-  } elseif {$in_clock_pin && [regexp {timing_type : (min|max)_clock_tree_path} $line -> kind]} {
-  } elseif {$in_clock_pin && $kind ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
-    dict set figures $kind $value
-    set kind ""
-  }
-}
-close $handle
-if {[dict size $figures] == 2 && [dict get $figures max] < 1066.67} {
-  set partition_insertion [expr {([dict get $figures min] + [dict get $figures max]) / 2}]
-}
 puts [format "cts: partition insertion delay %.1f ps at the slow corner, from its model" $partition_insertion]
 
 # Take the partitions off the clock
-# They hang on the register tree once it is built, at the net whose arrival lets their registers,
-# behind their own trees, line up with the top's registers.
+# They get branches of their own from the root once the register tree is built.
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "traversal_partition"} {
@@ -75,96 +49,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
-puts [format "cts: register tree mean arrival %.1f ps at the slow corner" $register_mean]
-
-# Place a buffer of the given master, driving a new net, and return both
-proc place_buffer {name master_name x y input_net} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return [list $inst $net]
-}
-
-# Nets of the register tree, driven by its buffers, below a net
-proc tree_nets {net} {
-  set nets {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      lappend nets $output {*}[tree_nets $output]
-    }
-  }
-  return $nets
-}
-
-# Arrival at a partition's clock pin at the slow corner
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
-}
-
-# Hang each partition on the register tree
-# The register tree runs the length of the spine, so beside every partition it has nets at every
-# arrival from its root to its leaves. Each partition's clock pin gets a buffer of its own in the
-# spine, fed from the tree net near it whose arrival, one buffer later, comes nearest the top's mean
-# less the partition's insertion, so that the partition's registers meet the top's. Each um of
-# distance to that net counts as partition_distance_weight ps in the choice.
-set partition_target [expr {$register_mean - $partition_insertion}]
-set candidates [tree_nets $clock_net]
-set leaves {}
-foreach iterm $partition_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set leaf_x [expr {$pin_x + $side * [ord::microns_to_dbu $partition_pin_offset]}]
-  set best ""
-  set best_cost 1e30
-  foreach candidate $candidates {
-    foreach driver [$candidate getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [$driver getAvgXY] found x y
-      set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $pin_y)}]]
-      set driver_pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
-      set arrival [expr {[get_property $driver_pin arrival_max_rise] + $partition_buffer_delay}]
-      set cost [expr {abs($arrival - $partition_target) + $partition_distance_weight * $distance}]
-      if {$cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-        set best_distance $distance
-        set best_arrival $arrival
-      }
-    }
-  }
-  lassign [place_buffer leaf_[$inst getName] $partition_buffer [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $pin_y] $best] leaf leaf_net
-  $iterm connect $leaf_net
-  lappend leaves [list $iterm $leaf]
-  puts [format "cts: %s from %s, %.1f um away, about %.1f ps for a target of %.1f ps" [$inst getName] [$best getName] \
-    $best_distance $best_arrival $partition_target]
-}
-
-# Legalize the new buffers and measure again
-detailed_placement
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk slow]
-foreach pair $leaves {
-  set iterm [lindex $pair 0]
-  puts [format "cts: %s clock pin %.1f ps, its registers about %.1f ps, top registers %.1f ps at the slow corner" \
-    [[$iterm getInst] getName] [pin_arrival $iterm] [expr {[pin_arrival $iterm] + $partition_insertion}] $register_mean]
-}
+puts [format "cts: register tree mean arrival %.1f ps at the slow corner as built" $register_mean]
 
 # Registers behind a port, through buffers and inverters
 proc registers_behind {net direction} {
@@ -196,6 +81,326 @@ foreach port [get_ports -filter "direction != internal"] {
   }
 }
 
+# Registers and gates below a clock net, through tree buffers and clock gates
+proc clock_sinks_below {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
+      set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$next ne ""} {
+        lappend found {*}[clock_sinks_below $next]
+      }
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Mean slow arrival at a list of clock pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max([llength $pins], 1)}]
+}
+
+# Trim the balancing chains to the port registers
+# The tree builder delays every early branch to its latest register, which left the top's mean
+# arrival near 530 ps at the slow corner. Each chain whose registers sit later than the port registers' mean by
+# half a buffer or more loses the nearest whole number of buffers, once.
+set port_mean [mean_arrival $port_registers]
+set dropped_buffers {}
+foreach cell [get_cells -quiet $clock_delay_pattern] {
+  set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  set driver [get_pins -quiet -of_objects $input_net -filter "direction == output"]
+  if {$driver ne "" && [string match $clock_delay_pattern [get_full_name [get_cells -of_objects $driver]]]} {
+    continue
+  }
+
+  # Follow the chain from its head
+  set chain [list $cell]
+  while 1 {
+    set output_net [get_nets -quiet -of_objects [get_pins -of_objects [lindex $chain end] -filter "direction == output"]]
+    if {$output_net eq ""} {
+      break
+    }
+    set loads [get_pins -quiet -of_objects $output_net -filter "direction == input"]
+    if {[llength $loads] != 1 || ![string match $clock_delay_pattern [get_full_name [get_cells -of_objects $loads]]]} {
+      break
+    }
+    lappend chain [get_cells -of_objects $loads]
+  }
+  if {$output_net eq ""} {
+    continue
+  }
+
+  # Measure the registers below it and the delay of one of its buffers
+  set late [expr {[mean_arrival [clock_sinks_below $output_net]] - $port_mean}]
+  set first [get_property [get_pins -of_objects [lindex $chain 0] -filter "direction == input"] arrival_max_rise]
+  set last [get_property [get_pins -of_objects [lindex $chain end] -filter "direction == output"] arrival_max_rise]
+  set step [expr {($last - $first) / [llength $chain]}]
+  set count [expr {min(int(round($late / $step)), [llength $chain])}]
+  if {$count > 0} {
+    foreach buffer [lrange $chain end-[expr {$count - 1}] end] {
+      lappend dropped_buffers [get_full_name $buffer]
+    }
+  }
+}
+
+# Bypass the chosen buffers
+foreach name $dropped_buffers {
+  set inst [$block findInst $name]
+  set kept [[$inst findITerm A] getNet]
+  set dropped [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$dropped getITerms] {
+    $iterm disconnect
+    $iterm connect $kept
+  }
+  odb::dbNet_destroy $dropped
+}
+puts [format "cts: %d delay buffers trimmed toward the port registers' slow mean of %.1f ps" [llength $dropped_buffers] $port_mean]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+puts [format "cts: register tree mean arrival %.1f ps, port registers %.1f ps at the slow corner after trimming" \
+  $register_mean [mean_arrival $port_registers]]
+
+# Place a buffer of the given master, driving a new net, and return both
+proc place_buffer {name master_name x y input_net} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return [list $inst $net]
+}
+
+# Arrival at a partition's clock pin at the slow corner
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
+}
+
+# Arrival at a driver's output at the slow corner
+proc driver_arrival {inst} {
+  return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise]
+}
+
+# Clock pins of the top's own flops
+set top_flops {}
+foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+  if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend top_flops $pin
+  }
+}
+
+# Delay the register tree at its root
+# A partition's registers sit its own tree's insertion behind its clock pin, and the farthest
+# partition pin lies about 500 um of spine from the clock port, so the partitions' registers would
+# come well after the top's. The register tree therefore hangs behind a chain of buffers at its root.
+# Every partition gets a branch of repeaters from the chain's input, the earlier ones behind pad
+# buffers that line them up with the latest, and the chain is then fitted once so that the top's
+# mean meets the partitions' registers.
+set root_loads {}
+set root_x 0
+set root_y 0
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    set root_x [expr {$root_x + $x}]
+    set root_y [expr {$root_y + $y}]
+  }
+}
+set root_x [ord::dbu_to_microns [expr {$root_x / [llength $root_loads]}]]
+set root_y [ord::dbu_to_microns [expr {$root_y / [llength $root_loads]}]]
+puts [format "cts: register tree root at (%.1f, %.1f) um, %d loads on the clock port's net" $root_x $root_y [llength $root_loads]]
+set root_net [odb::dbNet_create $block clock_root_delayed]
+$root_net setSigType CLOCK
+foreach iterm $root_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+
+# Insert a buffer behind a driver or in front of a load, near the root
+proc insert_before {iterm name} {
+  global block db root_x root_y root_delay_buffer
+  set inst [odb::dbInst_create $block [$db findMaster $root_delay_buffer] $name]
+  $inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]
+  $inst setPlacementStatus PLACED
+  set above [$iterm getNet]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  if {[$iterm isOutputSignal]} {
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $above
+  } else {
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm A] connect $above
+    [$inst findITerm Y] connect $net
+  }
+  return $inst
+}
+
+# Driver of the register tree's root net
+proc root_driver {} {
+  global root_net
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Build the chain
+set inst [odb::dbInst_create $block [$db findMaster $root_delay_buffer] root_delay_0]
+$inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]
+$inst setPlacementStatus PLACED
+[$inst findITerm A] connect $clock_net
+[$inst findITerm Y] connect $root_net
+set chain_length 1
+while {$chain_length < $root_delay_count} {
+  insert_before [root_driver] root_delay_$chain_length
+  incr chain_length
+}
+
+# Hang each partition on a branch of repeaters from the chain's input
+# The branch starts with a tap buffer at the root, so that the chain's input sees only short wires,
+# and runs up or down the spine and then across to the partition's own buffer beside its clock pin.
+set branches {}
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set leaf_x [expr {[ord::dbu_to_microns $pin_x] + $side * $partition_pin_offset}]
+  set leaf_y [ord::dbu_to_microns $pin_y]
+  set vertical [expr {abs($leaf_y - $root_y)}]
+  set length [expr {$vertical + abs($leaf_x - $root_x)}]
+  set stops [expr {max(1, int(ceil($length / $partition_repeater_spacing)))}]
+  set net $clock_net
+  set buffers {}
+  for {set stop 0} {$stop <= $stops} {incr stop} {
+    set along [expr {$length * $stop / $stops}]
+    if {$along <= $vertical} {
+      set x $root_x
+      set y [expr {$root_y + ($leaf_y > $root_y ? $along : -$along)}]
+    } else {
+      set x [expr {$root_x + ($leaf_x > $root_x ? 1 : -1) * ($along - $vertical)}]
+      set y $leaf_y
+    }
+    lassign [place_buffer partition_clock_[$inst getName]_$stop $partition_buffer $x $y $net] buffer net
+    lappend buffers $buffer
+  }
+  $iterm connect $net
+  lappend branches [list $iterm [lindex $buffers 0]]
+}
+
+# Legalize the new buffers and measure
+proc measure_hang {label} {
+  global branches top_flops chain_length
+  detailed_placement
+  estimate_parasitics -placement
+  set latest 0.0
+  set earliest 1e30
+  foreach branch $branches {
+    set latest [expr {max($latest, [pin_arrival [lindex $branch 0]])}]
+    set earliest [expr {min($earliest, [pin_arrival [lindex $branch 0]])}]
+  }
+  set top_mean [mean_arrival $top_flops]
+  puts [format "cts: %s: root chain of %d buffers, partition pins %.1f to %.1f ps, top flops %.1f ps at the slow corner" \
+    $label $chain_length $earliest $latest $top_mean]
+  return [list $latest $top_mean]
+}
+lassign [measure_hang "first hang"] latest top_mean
+set step [expr {([get_property [lindex [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == output"] 0] arrival_max_rise] \
+  - [get_property [get_pins root_delay_0/A] arrival_max_rise]) / $chain_length}]
+
+# Line up the partitions with the latest one
+# Pad buffers at the root go in front of each earlier branch's tap buffer, or come out again where a
+# round overshoots, until every pin lies within half a buffer of the latest.
+set pad_index 0
+for {set round 1} {$round <= $partition_lineup_rounds} {incr round} {
+  set changed 0
+  foreach branch $branches {
+    lassign $branch iterm tap
+    set delta [expr {int(round(($latest - [pin_arrival $iterm]) / $step))}]
+    for {} {$delta > 0} {incr delta -1} {
+      insert_before [$tap findITerm A] partition_clock_pad_$pad_index
+      incr pad_index
+      incr changed
+    }
+    for {} {$delta < 0} {incr delta} {
+      set pad_output [[$tap findITerm A] getNet]
+      set pad ""
+      foreach pin [$pad_output getITerms] {
+        if {[$pin isOutputSignal] && [string match partition_clock_pad_* [[$pin getInst] getName]]} {
+          set pad [$pin getInst]
+        }
+      }
+      if {$pad eq ""} {
+        break
+      }
+      set above [[$pad findITerm A] getNet]
+      odb::dbInst_destroy $pad
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $above
+      odb::dbNet_destroy $pad_output
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  lassign [measure_hang "line-up round $round"] latest top_mean
+}
+
+# Fit the chain to the partitions' registers
+set length [expr {max(1, $chain_length + int(round(($latest + $partition_insertion - $top_mean) / $step)))}]
+while {$chain_length < $length} {
+  insert_before [root_driver] root_delay_$chain_length
+  incr chain_length
+}
+while {$chain_length > $length} {
+  set driver [[root_driver] getInst]
+  set above [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+    $iterm connect $above
+  }
+  odb::dbNet_destroy $root_net
+  set root_net $above
+  incr chain_length -1
+}
+if {[$root_net getName] ne "clock_root_delayed"} {
+  $root_net rename clock_root_delayed
+}
+puts [format "cts: root chain fitted to %d buffers of about %.1f ps, %d pad buffers" $chain_length $step $pad_index]
+lassign [measure_hang "final hang"] latest top_mean
+foreach branch $branches {
+  set iterm [lindex $branch 0]
+  puts [format "cts: %s clock pin %.1f ps, its registers about %.1f ps, top flops %.1f ps at the slow corner" \
+    [[$iterm getInst] getName] [pin_arrival $iterm] [expr {[pin_arrival $iterm] + $partition_insertion}] $top_mean]
+}
+
+# Restitch the scan chains by clock leaf
+# Chains stitched by location cross between gated subtrees and the register tree, whose clocks part
+# near the root, so their links took the hold repair's whole budget of buffers and still missed. The
+# flops of one leaf see almost no skew.
+set scan_by_clock_leaf 1
+source flow/lib/scan_stitch.tcl
+global_connect
+
 # Take the port budgets from the built tree
 # The constraints count port delays from the register nearest the mean arrival, chosen with the
 # wires estimated and kept in the database for every later session.
@@ -224,13 +429,13 @@ foreach scene {slow fast} {
   set handle [open $build_dir/reports/7_cts_latency_$scene.txt]
   set text [read $handle]
   close $handle
-  regexp {([0-9.]+)\s+([0-9.]+) latency\s+([0-9.]+) skew} $text -> earliest latest skew
+  regexp {Clock clk\n.*?([0-9.]+)\s+([0-9.]+) latency\s+([0-9.]+) skew} $text -> earliest latest skew
   set line [format "cts: %s insertion delay mean %.1f ps, earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
     $scene $mean $earliest $latest $skew]
   puts $line
   puts $clock_report $line
 }
-set mean [mean_clock_arrival clk slow]
+set mean [mean_arrival $top_flops]
 set farthest 0.0
 set farthest_pin ""
 foreach pin $port_registers {
@@ -240,11 +445,12 @@ foreach pin $port_registers {
     set farthest_pin [get_full_name $pin]
   }
 }
-set line [format "cts: %d port registers, farthest %.1f ps from the slow mean (%s)" [llength $port_registers] $farthest $farthest_pin]
+set line [format "cts: %d port registers, farthest %.1f ps from the top flops' slow mean of %.1f ps (%s)" \
+  [llength $port_registers] $farthest $mean $farthest_pin]
 puts $line
 puts $clock_report $line
-foreach pair $leaves {
-  set iterm [lindex $pair 0]
+foreach branch $branches {
+  set iterm [lindex $branch 0]
   puts $clock_report [format "cts: %s clock pin %.1f ps at the slow corner" [[$iterm getInst] getName] [pin_arrival $iterm]]
 }
 close $clock_report

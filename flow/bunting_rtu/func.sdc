@@ -29,7 +29,9 @@ set_timing_derate -late -net_delay 1.05
 # Port budgets
 source /opt/signoff/sdc.tcl
 if {[info exists ::port_reference_pin]} {
-  # Keep the flow's reference pin, which the tree stage chose nearest the mean arrival
+  # Keep the flow's reference pin, which the tree stage chose nearest the mean arrival, and
+  # propagate the clocks, which at_mean_arrival does otherwise
+  set_propagated_clock [all_clocks]
   set core_outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
 } else {
   set core_outside [at_mean_arrival clk]

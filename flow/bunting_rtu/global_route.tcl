@@ -3,6 +3,7 @@
 source flow/lib/load.tcl
 
 # Route the placed design, or a later stage named by ROUTE_STAGE
+# A stage that the flow has routed already, such as 8_grt, keeps its routes and only gets the table.
 set route_stage 6_place
 if {[info exists ::env(ROUTE_STAGE)]} {
   set route_stage $::env(ROUTE_STAGE)
@@ -11,18 +12,26 @@ if {[info exists ::env(ROUTE_STAGE)]} {
 load_stage $build_dir/$route_stage.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-
-# Routing resources
-# Every lane that crosses the keep-out row runs on M3, M5 and M7 of the spine, so the vertical layers
-# hold back only a twentieth of their tracks. M2 keeps the platform's quarter for pin access.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3-$max_routing_layer 0.05
+set routed 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]] > 0} {
+    set routed 1
+    break
+  }
+}
 
 # Route, with a few rounds of rip-up
 # Each round takes minutes at this size, and the overflow that stays shows where the lanes jam.
-global_route -congestion_report_file $build_dir/reports/global_route_congestion_$route_stage.rpt -congestion_iterations 30 \
-  -allow_congestion -verbose
-write_db $build_dir/global_route_$route_stage.odb
+if {!$routed} {
+  foreach {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $build_dir/reports/global_route_congestion_$route_stage.rpt -congestion_iterations 30 \
+    -allow_congestion -verbose
+  write_db $build_dir/global_route_$route_stage.odb
+} else {
+  puts "global_route: $route_stage is routed already"
+}
 
 # Spine between the two partition columns
 set partitions {}

@@ -21,7 +21,14 @@ puts "partition_views: $view_corner from $source_db"
 # Estimate the wires from the placement
 # A placed database has no tree, so the clock stays ideal and the model's arcs carry no insertion
 # delay. The top, placed with ideal clocks too, then sees the partition's registers where its own are.
+# A database from the tree stage on holds the port reference pin that its tree stage chose. Its
+# clock is then propagated, and the model's arcs and clock pin carry the partition's own insertion.
 estimate_parasitics -placement
+if {[odb::dbStringProperty_find [ord::get_db_block] port_reference_pin] ne "NULL"} {
+  set ::clock_tree_built 1
+  port_reference_from_db
+  puts "partition_views: clock tree found, port delays count from $::port_reference_pin"
+}
 
 # Read the constraints without the input drivers
 # write_timing_model counts the clock port's driving cell into every arc, so the model is written
@@ -43,6 +50,13 @@ foreach file $::env(SDC_FILES) {
 }
 
 # Write the timing model
+# The model takes the tree's own latency into its arcs, and no source latency beside it. The
+# constraints propagate the clock only where they choose a reference pin themselves, so a stored
+# reference pin leaves it ideal, and the clock is propagated here.
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+}
 write_timing_model -library_name traversal_partition_$view_corner -cell_name traversal_partition \
   $build_dir/traversal_partition_$view_corner.lib
 puts "partition_views: $build_dir/traversal_partition_$view_corner.lib"

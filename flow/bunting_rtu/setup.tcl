@@ -56,5 +56,10 @@ set pdn_m8 {width 2.0 spacing 1.0 offset 2.0 rails {VSS VSS VSS VDD}}
 # The top routes signals up to M7 and keeps M8 and M9 for the supplies.
 set max_routing_layer M7
 
+# Global routing resources
+# Every lane that crosses the keep-out row runs on M3, M5 and M7 of the spine, so the layers above
+# M2 hold back only a twentieth of their tracks. M2 keeps the platform's quarter for pin access.
+set routing_layer_adjustments {M2 0.25 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+
 # Placement
 set place_density 0.60
