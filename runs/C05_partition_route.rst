@@ -93,3 +93,22 @@ The violations grew evenly while the pass worked across the core (6,189 at 30%, 
 they come from the whole core and not from the densest bins. C02 needed three passes and more than two and a half
 hours to come down to about 4,200, and this run would have followed it, so it was stopped after the first pass. The
 partition has therefore no routed database, GDS, views or sign-off run from this run.
+
+Scratch pass with less M2
+-------------------------
+
+Because half the violations sit on M2, C05's tree-stage database was routed again in a scratch folder with M2 holding
+back half its tracks at global routing (0.50 against 0.25), and one detailed routing pass, at 10 threads. Global
+routing needed 28 extra rip-up rounds (C05: 10) to clear its overflow, and repair ended slightly worse:
+
+::
+
+   route: after repair, setup slow WNS -31.3 ps TNS -430.3 ps, hold fast WNS -8.7 ps TNS -24.0 ps, hold slow WNS -17.9 ps
+   [INFO DRT-0199]   Number of violations = 19143.
+   Short                0      1   1120     70    811     24    776     44    237      8     45
+   eolKeepOut           0      0   4350      0    987      0   1178      0    168      0     21
+   [INFO DRT-0267] cpu time = 05:53:56, elapsed time = 00:41:16, memory = 17354.89 (MB), peak = 19479.11 (MB)
+
+The first pass ended with 15% fewer violations (M2 shorts 1,120 against 2,053, M2 end-of-line keep-outs 4,350 against
+5,268), for the same processor time. That is not enough to change the outlook, so the setting was not taken into the
+flow. The next run's detailed routing starts first in its session, with most of the machine's cores.

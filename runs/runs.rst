@@ -152,12 +152,12 @@ something.
      -
    * - T06
      - top
-     - 55e5190
-     - clock tree on interim views of the globally routed partition
+     - 0de55b0
+     - clock tree on interim views of the globally routed partition; global route stopped
      - -65.1
      - -307.9
      - 0.0
-     -
+     - 270 (5 rounds)
      -
      - 10212
    * - V01
