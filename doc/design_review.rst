@@ -32,8 +32,10 @@ First review
      - Cut table in the specification, section Wiring at the cuts. Run T04 found that M7 over the partitions cannot
        carry a lane, since a wire there reaches the spine again only through a channel, so every lane crosses the
        keep-out row in the spine. With the spine's M5 and M7 straps halved and less held back on the vertical layers,
-       the global route of the top on the interim partition abstract overflows 5 times (19,041 in T02). The finding
-       stays open until the top routes with no overflow.
+       the global route of the top on the interim partition abstract overflows 5 times (19,041 in T02). After the top's
+       tree (T06) the route does not converge: a probe of five rounds left 270 overflows, all but two in the keep-out
+       row, where the north partitions' clock branches run along the keep-out's east edge. The finding stays open until
+       the top routes with no overflow.
    * - DR-2
      - A result with four hit children in cycle 0 and a result with two or more in cycle 1, both for one partition, push
        to each stack bank in cycle 4. A single-ported bank takes one write, so a frame is lost without setting the lost
@@ -110,8 +112,8 @@ First review
      - serious
      - The outline is set from the first routed partition and frozen at RTL freeze. The first estimate is now
        18,180 um2.
-     - Floorplan check script, which projects each stage to routing: run C02 holds 54.6% after global routing, and
-       detailed routing adds no cells. The check on the detail-routed partition is open.
+     - Floorplan check script, which projects each stage to routing: run C02 holds 54.6% and run C05 54.4% after global
+       routing, and detailed routing adds no cells. The check on the detail-routed partition is open.
    * - DR-12
      - An SRAM read in cycle 6 needs its chip enable at the end of cycle 5, straight out of the 64-way pick, on a path
        that already fills the period.
@@ -119,7 +121,7 @@ First review
      - The chip enable is a register, loaded from an OR over the slots eligible to pop from that bank, which is formed
        beside the pick rather than from it.
      - Timing report of the SRAM enable paths in run C02: 801.9 to 870.5 ps of slack at SS when placed, 731.2 to
-       753.6 ps after the clock tree.
+       753.6 ps after the clock tree; 753.1 to 814.8 ps after the clock tree in run C05.
    * - DR-13
      - The 16 reserved bits of the ray word have no field in the request, the slot table or the world-ray row.
      - minor
