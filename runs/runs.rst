@@ -160,6 +160,17 @@ something.
      - 270 (5 rounds)
      -
      - 10212
+   * - T07
+     - top
+     -
+     - global route with the keep-out's row free of cells, on interim views of the globally routed partition;
+       detailed route stopped
+     - -46.3
+     - -3309.6
+     - -10.1
+     - 0
+     -
+     - 10198
    * - V01
      - both levels
      - 005fade
@@ -231,6 +242,7 @@ Records
    T04_top_global_route
    T05_top_clock_tree
    T06_top_clock_tree
+   T07_top_keepout_row
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

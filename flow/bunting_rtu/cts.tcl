@@ -43,9 +43,13 @@ foreach inst [$block getInsts] {
 puts "cts: $resized clock gates with $clock_gate_threshold or more sinks resized to $clock_gate_large"
 
 # Build the register tree
+# The builder keeps its buffers off placement blockages by rerouting the tree around them. The
+# blockage over the keep-out's rows meets the partitions on both sides, so it leaves no way north,
+# and the tree's average wire to a sink grew from 218 to 560 um. The builder therefore ignores
+# blockages, and legalization moves the few buffers that land in those rows.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -no_obstruction_aware
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
@@ -273,9 +277,27 @@ while {$chain_length < $root_delay_count} {
   incr chain_length
 }
 
+# Rows of the keep-out, where no cell may stand
+# The keep-out is found by its M1 routing blockage, and the floorplan keeps cells keepout_halo
+# beyond it.
+set band_bottom ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    set band_bottom [expr {[ord::dbu_to_microns [$box yMin]] - $keepout_halo}]
+    set band_top [expr {[ord::dbu_to_microns [$box yMax]] + $keepout_halo}]
+  }
+}
+if {$band_bottom eq ""} {
+  error "cts: no keep-out found"
+}
+
 # Hang each partition on a branch of repeaters from the chain's input
-# The branch starts with a tap buffer at the root, so that the chain's input sees only short wires,
-# and runs up or down the spine and then across to the partition's own buffer beside its clock pin.
+# The branch starts with a tap buffer at the root, runs across to the spine's centre line, up or
+# down it and then across to the partition's own buffer beside its clock pin. On the centre line a
+# branch passes the keep-out on M7, away from the strips beside it that carry the lanes, and a
+# repeater that would stand in the keep-out's rows moves just past them.
+set trunk_x [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
 set branches {}
 foreach iterm $partition_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -284,19 +306,26 @@ foreach iterm $partition_pins {
   set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
   set leaf_x [expr {[ord::dbu_to_microns $pin_x] + $side * $partition_pin_offset}]
   set leaf_y [ord::dbu_to_microns $pin_y]
+  set across [expr {abs($trunk_x - $root_x)}]
   set vertical [expr {abs($leaf_y - $root_y)}]
-  set length [expr {$vertical + abs($leaf_x - $root_x)}]
+  set length [expr {$across + $vertical + abs($leaf_x - $trunk_x)}]
   set stops [expr {max(1, int(ceil($length / $partition_repeater_spacing)))}]
   set net $clock_net
   set buffers {}
   for {set stop 0} {$stop <= $stops} {incr stop} {
     set along [expr {$length * $stop / $stops}]
-    if {$along <= $vertical} {
-      set x $root_x
-      set y [expr {$root_y + ($leaf_y > $root_y ? $along : -$along)}]
+    if {$along <= $across} {
+      set x [expr {$root_x + ($trunk_x > $root_x ? $along : -$along)}]
+      set y $root_y
+    } elseif {$along <= $across + $vertical} {
+      set x $trunk_x
+      set y [expr {$root_y + ($leaf_y > $root_y ? 1 : -1) * ($along - $across)}]
     } else {
-      set x [expr {$root_x + ($leaf_x > $root_x ? 1 : -1) * ($along - $vertical)}]
+      set x [expr {$trunk_x + ($leaf_x > $trunk_x ? 1 : -1) * ($along - $across - $vertical)}]
       set y $leaf_y
+    }
+    if {$y > $band_bottom - 1.0 && $y < $band_top + 1.0} {
+      set y [expr {$y - $band_bottom < $band_top - $y ? $band_bottom - 1.0 : $band_top + 1.0}]
     }
     lassign [place_buffer partition_clock_[$inst getName]_$stop $partition_buffer $x $y $net] buffer net
     lappend buffers $buffer
@@ -458,6 +487,132 @@ close $clock_report
 # Repair setup and hold at both corners together
 repair_design
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+
+# Net in front of a chain of buffers
+proc unbuffered {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Give late gate enables a copy of their logic beside the gate
+# An input entry's gate takes its enable from a port's valid through a cell or two, and the tree
+# clocks the gate well ahead of its registers. Placement repair splits a large entry's gate into
+# copies near each group of registers, but the enable logic stays beside one group. Where an enable
+# still misses setup after repair and its logic cell sits far from the gate, the cell is copied
+# beside the gate, with each input taken from the net in front of its buffers, and setup is
+# repaired again.
+set copies 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set enable_pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  set path_end [lindex [find_timing_paths -path_delay max -scenes slow -to $enable_pin] 0]
+  if {$path_end eq "" || [get_property $path_end slack] >= 0} {
+    continue
+  }
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set enable_net [unbuffered [[$gate_inst findITerm ENA] getNet]]
+  set driver ""
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [$driver getInst]
+  if {[[$cell getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} [[$cell getMaster] getName]]} {
+    continue
+  }
+  lassign [$gate_inst getLocation] gate_x gate_y
+  lassign [$cell getLocation] cell_x cell_y
+  set distance [ord::dbu_to_microns [expr {abs($gate_x - $cell_x) + abs($gate_y - $cell_y)}]]
+  if {$distance < 20.0} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$cell getMaster] enable_copy_$copies]
+  $copy setLocation $gate_x $gate_y
+  $copy setPlacementStatus PLACED
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [unbuffered [$iterm getNet]]
+    }
+  }
+  set copy_net [odb::dbNet_create $block enable_copy_${copies}_net]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set enable_iterm [$gate_inst findITerm ENA]
+  $enable_iterm disconnect
+  $enable_iterm connect $copy_net
+  puts [format "cts: %s enable %.1f ps, %s copied %.1f um away beside the gate" [get_full_name $gate] \
+    [get_property $path_end slack] [$cell getName] $distance]
+  incr copies
+}
+if {$copies} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+}
+
+# Clock input gates one buffer later
+# The tree clocks a gate about 130 ps ahead of its registers, through the gate's own subtree of
+# three buffers, and an input entry's or output register's gate takes its enable from a port within
+# a few cells. Hold repair then buffers those ports and takes up to 30 ps more from the enable. Each
+# gate whose enable has less than enable_margin of setup slack here, and whose output drives a single
+# buffer, swaps places with that buffer: the gate sees its clock one buffer later and its registers
+# stay where they were. Hold is repaired afterwards.
+set enable_margin 30.0
+set swapped 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set enable_pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  set path_end [lindex [find_timing_paths -path_delay max -scenes slow -to $enable_pin] 0]
+  if {$path_end eq "" || [get_property $path_end slack] >= $enable_margin} {
+    continue
+  }
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set gate_clock [$gate_inst findITerm CLK]
+  set gate_output [$gate_inst findITerm GCLK]
+  set clock_net [$gate_clock getNet]
+  set gated_net [$gate_output getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set buffer_net [[$buffer findITerm Y] getNet]
+
+  # Put the buffer in front of the gate
+  $gate_clock disconnect
+  $gate_output disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $gated_net
+  $gate_clock connect $gated_net
+  $gate_output connect $buffer_net
+  puts [format "cts: %s enable %.1f ps, clocked behind %s" [get_full_name $gate] [get_property $path_end slack] [$buffer getName]]
+  incr swapped
+}
+puts "cts: $swapped clock gates clocked one buffer later"
+estimate_parasitics -placement
+
+# Repair hold
 repair_timing -hold -hold_margin $clock_hold_margin -setup_margin $clock_setup_margin
 
 # Legalize

@@ -61,47 +61,30 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 }
 puts "floorplan: keep-out from ([lindex $keepout 0], [lindex $keepout 1]) to ([lindex $keepout 2], [lindex $keepout 3])"
 
-# Keep cells a little off the keep-out
-# A cell against the routing blockage has pins in routing cells that the blockage half covers, where
-# the global router finds no horizontal track, so the placement blockage and the cut rows reach
-# keepout_halo beyond it.
+# Keep the keep-out's row free of cells
+# Every lane past the keep-out runs in the 25 um strips beside it or on M7 above it. Cells placed
+# in the strips take the tracks that the lanes need, and the global route overflowed there, so no
+# row crosses the keep-out's height, and a placement blockage covers it across the die, reaching
+# keepout_halo beyond the keep-out at both ends.
 set halo [ord::microns_to_dbu $keepout_halo]
-set keepout_left [expr {$keepout_left - $halo}]
-set keepout_bottom [expr {$keepout_bottom - $halo}]
-set keepout_right [expr {$keepout_right + $halo}]
-set keepout_top [expr {$keepout_top + $halo}]
-odb::dbBlockage_create $block $keepout_left $keepout_bottom $keepout_right $keepout_top
+set band_bottom [expr {$keepout_bottom - $halo}]
+set band_top [expr {$keepout_top + $halo}]
+set die [$block getDieArea]
+odb::dbBlockage_create $block [$die xMin] $band_bottom [$die xMax] $band_top
+puts [format "floorplan: no cells from y %.3f to %.3f um" [ord::dbu_to_microns $band_bottom] [ord::dbu_to_microns $band_top]]
 
 # Cut rows under the partitions
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
-# Split the rows that cross the keep-out
+# Remove the rows in the keep-out's row
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_bottom || [$box yMin] >= $keepout_top || [$box xMax] <= $keepout_left || [$box xMin] >= $keepout_right} {
-    continue
-  }
-  set name [$row getName]
-  set site [$row getSite]
-  set orientation [$row getOrient]
-  set step [$site getWidth]
-  set left [$box xMin]
-  set right [$box xMax]
-  set bottom [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($keepout_left - $left) / $step}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $left $bottom $orientation HORIZONTAL $west_sites $step
-  }
-  set east_start [expr {$left + (($keepout_right - $left + $step - 1) / $step) * $step}]
-  set east_sites [expr {($right - $east_start) / $step}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $bottom $orientation HORIZONTAL $east_sites $step
+  if {[$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+    odb::dbRow_destroy $row
   }
 }
 
 # Drop the rows on the die edge, whose rails would stick out of the die
-set die [$block getDieArea]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {

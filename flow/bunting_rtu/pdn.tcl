@@ -52,11 +52,14 @@ for {set column [expr {-$reach}]} {$column <= $reach} {incr column} {
 }
 
 # Vias, with cut pitches that keep V6 and V8 cuts apart
+# V7 arrays at the rule's least pitch put about 175 cuts in every crossing of an M7 and an M8
+# strap, 4.9 million in all, mostly over the partitions, and the detailed router holds every one in
+# memory. Three times that pitch leaves about 26 cuts a crossing and 0.7 million in all.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.234
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partition supply pins on M6 joined to M8 by M7 straps of their own
@@ -67,7 +70,7 @@ dict with pdn_m7_partition {
   add_pdn_stripe -grid partition -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partition -layers {M7 M8}
+add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.234
 
 # Build the grid
 pdngen
