@@ -726,7 +726,8 @@ Scan
 
 Every flop is scanned except the reset synchronizers. ASAP7 scan flops (``SDFH*``) have only a QN output, so the chains
 invert at every stage, and a chain of odd length returns its input inverted. Chains stay within one clock domain, and no
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. Each partition chain begins and ends on the flops nearest its own scan pins
+on the east edge, so that the partition's clock-to-``scan_out`` arc carries no long wire into the top's budget.
 
 .. list-table::
    :header-rows: 1
@@ -1094,7 +1095,9 @@ The shader array's process monitor takes a 30 x 30 um area in the spine, centred
 channel between the middle and north rows (x 149.754 to 179.754 um, y 371.352 to 401.352 um), which is 97.7 um north of
 the die centre.
 It holds a placement blockage, routing blockages on M1 to M6, no power grid below M7 and no bump. The node lanes from the
-four southern partitions pass it on M7 or in the 25 um of spine on each side.
+four southern partitions pass it on M7 or in the 25 um of spine on each side. No row crosses the keep-out's height,
+from 1.5 um below it to 1.5 um above it, across the die, so that the lanes have those strips to themselves. The
+partitions' clock branches pass the keep-out on M7 along the spine's centre line.
 
 Bumps
 -----
@@ -1112,6 +1115,7 @@ Power grid and IR drop
 ----------------------
 
 Inside a partition the rails run on M1 and M2 along the rows, with straps on M5 and M6 and the supply pins on M6. The
+M5 straps are placed so that their last pair lies just inside the east edge, beside the clock input's root buffers. The
 top carries power on M8 (horizontal, three of every four straps on VSS) and M9 (vertical, one rail under each bump
 column). Over each partition, M7 straps every 0.9 um reach its M6 pins through a macro grid. Over the spine, M7 has a
 strap every 5.4 um and M5 a pair every 4.32 um, which leaves most of their tracks to the north-south buses.

@@ -161,6 +161,28 @@ foreach domain [dict keys $domains] {
   }
 }
 
+# Member of a list of flops nearest a port, skipping names that match the patterns
+proc nearest_to_port {block members port_name skip} {
+  set box [[$block findBTerm $port_name] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $members {
+    if {![matches_any [$inst getName] $skip]} {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
 # Order flops along horizontal bands of the core, alternating direction
 # Each entry of the list is {instance x y}. The first band runs east.
 proc serpentine {entries band_height y_origin {first_direction 1}} {
@@ -240,6 +262,19 @@ dict for {domain chains} $scan_chains {
     set members [lrange $ordered $start [expr {$end - 1}]]
     set start $end
     incr index
+
+    # Begin and end the chain on the flops nearest its ports
+    # A chain that ends far from its scan_out pin puts a long wire behind the block's clock-to-output
+    # arc, which the next level then has to carry in func as well.
+    if {$scan_chain_end eq "port"} {
+      set first [nearest_to_port $block $members "scan_in\[$chain\]" {}]
+      set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
+      set last [nearest_to_port $block [lrange $members 1 end] "scan_out\[$chain\]" $scan_sync_first]
+      if {$last >= 0} {
+        incr last
+        set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+      }
+    }
 
     # End the chain on its last flop that is no synchronizer's first stage
     set keep [expr {[llength $members] - 1}]

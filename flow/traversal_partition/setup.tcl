@@ -3,11 +3,12 @@
 set top traversal_partition
 
 # Scan
-# Reset synchronizer flops stay out of the chains. Four chains run on clk, ending on scan_out[3:0].
+# Reset synchronizer flops stay out of the chains. Four chains run on clk, each beginning and ending
+# on the flops nearest its own scan_in and scan_out pins.
 set scan_exclude {*reset_sync*}
 set scan_sync_first {*sync*stage1*}
 set scan_chains {clk {0 1 2 3}}
-set scan_chain_end north
+set scan_chain_end port
 
 # Restitch the chains by clock leaf once the tree is built
 set scan_restitch_after_tree 1
@@ -31,7 +32,10 @@ set east_room_width 12.0
 
 # Power grid
 # M1 and M2 follow the rows, M5 runs north-south and M6 east-west, and the M6 straps are the supply pins.
-set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# The M5 straps start 3 um in, so that the last pair lies just inside the east edge, where the clock
+# input's root buffers sit. At an offset of 0.3 um the edge was fed along the rails alone, and the
+# root buffers read the worst drop of the partition.
+set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 3.0}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Placement
