@@ -33,9 +33,10 @@ First review
        carry a lane, since a wire there reaches the spine again only through a channel, so every lane crosses the
        keep-out row in the spine. With the spine's M5 and M7 straps halved and less held back on the vertical layers,
        the global route of the top on the interim partition abstract overflows 5 times (19,041 in T02). After the top's
-       tree (T06) the route does not converge: a probe of five rounds left 270 overflows, all but two in the keep-out
-       row, where the north partitions' clock branches run along the keep-out's east edge. The finding stays open until
-       the top routes with no overflow.
+       tree (T06) the route did not converge, because about 2,780 cells in the strips beside the keep-out took the
+       lanes' tracks. With no row in the keep-out's height across the die (T07), the flow's global route after the
+       tree has no overflow, and at the keep-out's cut 2,631 nets use 3,417 free spine tracks. The top's detailed
+       route, which this finding also needs, is open.
    * - DR-2
      - A result with four hit children in cycle 0 and a result with two or more in cycle 1, both for one partition, push
        to each stack bank in cycle 4. A single-ported bank takes one write, so a frame is lost without setting the lost
@@ -113,7 +114,7 @@ First review
      - The outline is set from the first routed partition and frozen at RTL freeze. The first estimate is now
        18,180 um2.
      - Floorplan check script, which projects each stage to routing: run C02 holds 54.6% and run C05 54.4% after global
-       routing, and detailed routing adds no cells. The check on the detail-routed partition is open.
+       routing, and the check on C05's detail-routed database passes at 54.4%.
    * - DR-12
      - An SRAM read in cycle 6 needs its chip enable at the end of cycle 5, straight out of the 64-way pick, on a path
        that already fills the period.

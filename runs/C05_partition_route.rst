@@ -90,9 +90,83 @@ again half of them on M2:
    eolKeepOut           0   5268      0   1381      0   1237      0    153      0     13
 
 The violations grew evenly while the pass worked across the core (6,189 at 30%, 11,502 at 60%, 14,987 at 90%), so
-they come from the whole core and not from the densest bins. C02 needed three passes and more than two and a half
-hours to come down to about 4,200, and this run would have followed it, so it was stopped after the first pass. The
-partition has therefore no routed database, GDS, views or sign-off run from this run.
+they come from the whole core and not from the densest bins. That first route was stopped after its first pass.
+
+The same database was routed again in the next session, started first, at 11 threads. The first pass repeated the
+figure exactly (22,550) in 45 min, and the router then converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time (min)
+   * - 1
+     - 22,550
+     - 45.3
+   * - 2
+     - 5,233
+     - 61.5
+   * - 3
+     - 4,198
+     - 47.2
+   * - 4
+     - 227
+     - 32.1
+   * - 5
+     - 56
+     - 13.8
+   * - 6 to 64
+     - 13 down to 1
+     - about 50
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M4
+   Metal Spacing        1
+   [INFO DRT-0267] cpu time = 34:48:30, elapsed time = 04:13:22, memory = 19035.75 (MB), peak = 23056.03 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The floorplan and scan check passes on the routed database (utilization 54.4%, design review DR-11, every chain
+stitched from its scan_in to its scan_out). The one violation left is an M4 spacing between a wire of ``u_descent_unit.world_row[0]`` and a pin of the active ray
+store. At 11 threads the router used about 9.5 cores on average, so the pass time barely followed the thread count
+(48.8 min at 8 threads for the first pass).
+
+ECO on the routed partition
+---------------------------
+
+Extracted, the routed partition misses setup by more than global routing predicted (-28.9 ps):
+
+::
+
+   eco: routed, setup slow WNS -51.7 ps TNS -4108.0 ps, hold fast WNS -3.4 ps, hold slow WNS -5.1 ps
+   eco: 1 routing violations in the routed design
+
+The ECO stage's setup repair stopped on its first move in every form that was tried:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_node_rsp_link.read_pointer\[1\]$_SDFFE_PP0P_/QN'
+   and net '_00003_' at grid (114285, 92055): found route to 1 pins, expected 6
+
+The incremental router (the stage as it stood), the same with parasitics estimated from placement, and a global route
+made again in the ECO session each gave the same error, and with buffering and cloning left out it stopped on another
+net. Without any global route in the session, the first resize crashed in the global router's callback
+(``grt::GlobalRouter::addDirtyNet``, signal 11). Estimated from placement alone, the partition missed setup at only four
+endpoints, by 4.2 ps, far from the extracted figure, so that repair would not have served either.
+
+In the last attempt (a global route in the session, setup repair caught when it stopped) hold repair added 12 buffers
+and 28 changed nets lost their wires, but after a second full global route the detailed router took up every net
+again, at the pace of the first route, and was stopped. No ECO database was written. The stage now keeps the
+incremental router, reports a stopped repair and goes on with hold repair and routing. Whether the router then takes
+up only the changed nets has not been tried. The router's report lists nets with escaped brackets, which the stage read
+as a Tcl list and so found no net to reroute for the one violation. It now splits those lines on spaces (checked on
+the report's line: the list reading gave ``u_descent_unit.world_row[0]``, which names no net).
+
+Setup at SS therefore stands at -51.7 ps on the routed partition. The global route stage's repair reads about 23 ps
+better than the extracted wires, so the next run's global-route repair needs that margin, and C07 starts from
+-12.6 ps there.
 
 Scratch pass with less M2
 -------------------------

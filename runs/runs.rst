@@ -93,13 +93,23 @@ something.
    * - C05
      - partition
      - 1b04ead
-     - detailed route, stopped after the first pass (slack after global route repair)
-     - -28.9
-     - -459.6
-     - -3.8
+     - detailed route, 1 violation after 4 h 13 min at 11 threads (slack on the extracted routed wires)
+     - -51.7
+     - -4108.0
+     - -3.4
      - 0
-     - 22550 (first pass, stopped)
+     - 1
      - 7629
+   * - C07
+     - partition
+     - 69de4a1
+     - global route (slack after global route repair)
+     - -12.6
+     - -87.2
+     - 3.8
+     - 0
+     -
+     -
    * - T01
      - top
      - bdcf099
@@ -162,7 +172,7 @@ something.
      - 10212
    * - T07
      - top
-     -
+     - 0b541fe
      - global route with the keep-out's row free of cells, on interim views of the globally routed partition;
        detailed route stopped
      - -46.3
@@ -236,6 +246,7 @@ Records
    C03_partition_padding
    C04_partition_input_hold
    C05_partition_route
+   C07_partition_scan_ends
    T01_top_place
    T02_top_global_route
    T03_top_place_and_grid

@@ -104,11 +104,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires
+# Repair can stop on a net whose global route misses its pins (RSZ-0074), as setup repair did on
+# every attempt on the routed partition. The stage then says so and goes on with hold and routing
+# repair, and the routed timing stands for sign-off to judge.
 set before_signatures [net_signatures]
 global_route -start_incremental
 if {$repair_timing_needed} {
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 2
+  foreach {kind arguments} {setup {-setup -repair_tns 100} hold {-hold -hold_margin 2}} {
+    if {[catch {repair_timing {*}$arguments} message]} {
+      puts "eco: FAIL $kind repair stopped: $message"
+    }
+  }
 }
 detailed_placement
 foreach name $locked {
@@ -134,13 +140,14 @@ dict for {name pins} $after_signatures {
 puts "eco: $rerouted nets to route again"
 
 # Take the wires off nets with routing violations too
-# The router report names each violation's nets, whose wires are then routed afresh.
+# The router report names each violation's nets, whose wires are then routed afresh. The names keep
+# their escaped brackets, so the line is split on spaces and not read as a list.
 if {$violations} {
   set handle [open $build_dir/reports/8_route_drc.rpt]
   set names {}
   while {[gets $handle line] >= 0} {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.*)$} $source -> name]} {
           lappend names $name
         }

@@ -6,30 +6,32 @@ of instances and through their bottom-level structures. Node tests go to three e
 instance transforms to an external transform unit. The block is built in ASAP7 at 937.5 MHz: six hardened partitions,
 each with four SRAM macros, around a top-level spine.
 
-![Traversal partition after global routing](runs/pictures/partition_grt.png)
+![Traversal partition after detailed routing](runs/pictures/partition_route.png)
 
-The picture shows the partition of run C02 after global routing: the two ray stores on the west edge, the stack banks on
-the north and south edges, the pins on the east edge that faces the spine, and the rows kept free beside the south-half
-pins.
+The picture shows the partition of run C05 after detailed routing: the two ray stores on the west edge, the stack banks
+on the north and south edges, the pins on the east edge that faces the spine, and the rows kept free beside the
+south-half pins.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 005fade: later RTL changes need a reason from a report, a
 review or a failing test, given in their commit. The partition's outline is frozen at a core of 122.58 x 183.60 um, set
 so that cells, taps and macros fill 54% of it within one point once the clock tree and repair have added their cells.
-The partition has been taken through its clock tree and global routing with no overflow (run C05), but its detailed
-routing has not yet converged: every run so far met about 22,000 violations in its first pass of 46 to 48 minutes at
-8 threads, and C02 needed more than two and a half hours to bring them down to about 4,200. The top has been placed,
-given its clock tree and globally routed on an abstract of the globally routed partition (run T06). GDS, hand-off
-views from a routed partition and the full `signoff run` at both levels are open. The table gives each target against
-its latest measured figure.
+The partition of run C05 is routed: detailed routing took 4 h 13 min at 11 threads and left one violation. On its
+extracted wires it misses setup at SS by 51.7 ps, and the ECO stage cannot repair setup on the routed database
+(RSZ-0074 in every form tried), so its ECO, final database, GDS, views and the full `signoff run` are open. Run C07,
+which ends each scan chain at its own pins and moves the M5 straps for the clock input's drop, reached global routing
+with -12.6 ps of setup and met hold, and is the database that the next detailed route starts from. The top routes
+globally with no overflow after its tree (run T07, on an abstract of C05's globally routed partition); its detailed
+route needs more memory than was free beside the partition's. The table gives each target against its latest
+measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a) |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition after global route repair -28.9 ps (TNS -459.6 ps); top after its tree -65.1 ps (TNS -307.9 ps) on the north partitions' scan_out paths in func, -84.5 ps on C05's views | C05 (1b04ead), T06 (0de55b0) |
-| Hold at SS and FF, 8 ps | slack not negative | partition after global route repair -3.8 ps at FF, -11.5 ps at SS; top after its tree met (+5.3 ps at FF on C05's views); routed figures open | C05 (1b04ead), T06 (0de55b0) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed and extracted -51.7 ps (TNS -4108.0 ps); C07 after global route repair -12.6 ps; top after global route repair -46.3 ps (TNS -3309.6 ps), after its tree -102.8 ps on the north partitions' scan_out paths | C05 (1b04ead), C07 (69de4a1), T07 (0b541fe) |
+| Hold at SS and FF, 8 ps | slack not negative | partition routed and extracted -3.4 ps at FF, -5.1 ps at SS; C07 after global route repair +3.8 ps at FF; top after global route repair -10.1 ps at FF | C05 (1b04ead), C07 (69de4a1), T07 (0b541fe) |
 | Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,551 after global route | C05 (1b04ead) |
 | Top cells | about 17,000 | 47,713 after synthesis, 63,470 after the tree | S01 (a4d6d98), T06 (0de55b0) |
 | Partition utilization | 54% within one point | 54.4% after global route (detailed routing adds no cells) | C05 (1b04ead) |
@@ -37,7 +39,8 @@ its latest measured figure.
 | Idle power | at most 15% of full load | 6.1% (estimate: partition after global route, top after its tree, parasitics from placement) | V02 (28633ce) |
 | Partial-load power | at most 60% of full load | 46.0% (same estimate) | V02 (28633ce) |
 | Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | both levels added: VDD 1.24%, VSS 1.67%; partition VDD 1.03%, over its share at the clock input's buffer; top VDD 1.28%, VSS 1.45% (estimates) | V02 (28633ce) |
-| Global route of the top | no overflow | after the tree, 270 after a 5-round probe, all but 2 in the keep-out row; the stage does not converge | T06 (0de55b0) |
+| Global route of the top | no overflow | 0 after the tree, in 3 extra rounds | T07 (0b541fe) |
+| Detailed route of the partition | no violation | 1 (M4 spacing at an SRAM pin) after 4 h 13 min at 11 threads | C05 (1b04ead) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | V01 (732b45a) |
@@ -98,15 +101,18 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- Detailed routing of the partition to zero violations. Every run met about 22,000 violations in its first pass of
-  46 to 48 minutes at 8 threads, half of them on M2, spread evenly over the core (C02, C05). The locked routing limit
-  keeps the partition on M1 to M6, which leaves M3 and M5 as its only vertical layers. The next run starts detailed
-  routing first, with most of the machine's cores, then its ECO, GDS, views and the full `signoff run`.
-- The top's global route after its tree, with no overflow (design review DR-1), then its routing, GDS and the full
-  `signoff run` on the routed partition's views.
-- The north partitions' chains end about 280 ps from their `scan_out` pins, so their scan paths miss the top's func
-  budget by up to 84.5 ps: the partition's chains should end beside their scan pins.
-- A transform skid gate enable at the top misses setup by 17.3 ps after the tree.
-- The partition's VDD drop at 1.25 times full load reads 1.03% against its 1.0% share, at its clock input buffer.
+- Setup on the routed partition. The ECO stage's repair stops with RSZ-0074 on a routed database, and its detailed
+  route reroutes every net (about four hours here), so timing must close at global routing with the extracted
+  wires' 23 ps in hand, or the ECO must route only the nets that it changes.
+- Detailed routing of C07, then its ECO, GDS, views and the full `signoff run`. Detailed routing of the partition takes
+  about four hours, whatever the thread count beyond eight, so it starts first in a session.
+- The top's detailed route (design review DR-1), which held 22.4 GB at 4 threads in its first pass, then its GDS and
+  the full `signoff run` on the routed partition's views.
+- The north partitions' `scan_out` paths miss the top's func budget by up to 102.8 ps on C05's views. C07's chains end
+  at their pins, which gives 67 to 124 ps back at the partition.
+- Gate enables fed from ports at the top: `pipe0_req_ready` into the crossbar's pipe 0 output gates misses by 27.2 ps
+  after global route repair. The tree stage now clocks such gates one buffer later, which has not run in the flow.
+- The partition's VDD drop at 1.25 times full load read 1.03% against its 1.0% share (V02), at its clock input buffer.
+  C07 moves the M5 straps there, and its drop has not been measured.
 - Routed figures for power, IR, SLVT share and port clocks, flat timing across the levels, and the scan shift
   simulation on the final netlists.
