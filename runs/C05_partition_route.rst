@@ -159,8 +159,11 @@ endpoints, by 4.2 ps, far from the extracted figure, so that repair would not ha
 In the last attempt (a global route in the session, setup repair caught when it stopped) hold repair added 12 buffers
 and 28 changed nets lost their wires, but after a second full global route the detailed router took up every net
 again, at the pace of the first route, and was stopped. No ECO database was written. The stage now keeps the
-incremental router, reports a stopped repair and goes on with hold repair and routing. Whether the router then takes
-up only the changed nets has not been tried. The router's report lists nets with escaped brackets, which the stage read
+incremental router, reports a stopped repair and goes on with hold repair and routing. Run that way on a copy of the
+routed database, it added the same 12 hold buffers, took the wires off 28 changed nets and the one net with a
+violation, and the detailed router again assigned tracks to every net (226,707 vertical wires, as in the first route)
+and worked through the core at the first route's pace, so it was stopped. An ECO on the routed partition therefore
+costs a full detailed route. The router's report lists nets with escaped brackets, which the stage read
 as a Tcl list and so found no net to reroute for the one violation. It now splits those lines on spaces (checked on
 the report's line: the list reading gave ``u_descent_unit.world_row[0]``, which names no net).
 
