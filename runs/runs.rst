@@ -110,6 +110,16 @@ something.
      - 0
      -
      -
+   * - E01
+     - partition
+     - 
+     - flavour-swap ECO on C05's routed partition
+     - -6.8
+     - -6.8
+     - 4.1
+     -
+     - 1
+     -
    * - T01
      - top
      - bdcf099

@@ -28,7 +28,10 @@ proc extract_routed {} {
 }
 
 # Print setup and hold at both corners
+# Every delay is computed afresh first: after some register swaps the incremental update gave slacks
+# that were more than a nanosecond off, which a fresh session did not repeat.
 proc eco_slack {label} {
+  sta::delays_invalid
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
   set figures [list [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] \
@@ -84,7 +87,9 @@ lassign $before setup_wns setup_tns hold_fast hold_slow
 set violations [drc_count $build_dir/reports/8_route_drc.rpt]
 puts "eco: $violations routing violations in the routed design"
 
-set repair_timing_needed [expr {$setup_wns < 0 || $hold_fast < 0 || $hold_slow < 0}]
+set setup_margin 5.0
+set hold_margin 4.0
+set repair_timing_needed [expr {$setup_wns < $setup_margin || $hold_fast < $hold_margin || $hold_slow < $hold_margin}]
 if {!$repair_timing_needed && $violations == 0} {
   puts "eco: nothing to mend"
   write_db $build_dir/8_eco.odb
@@ -93,89 +98,169 @@ if {!$repair_timing_needed && $violations == 0} {
   return
 }
 
-# Hold every placed cell where it stands
-# Only the cells that repair adds or resizes move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
-
-# Repair on the extracted wires
-# Repair can stop on a net whose global route misses its pins (RSZ-0074), as setup repair did on
-# every attempt on the routed partition. The stage then says so and goes on with hold and routing
-# repair, and the routed timing stands for sign-off to judge.
-set before_signatures [net_signatures]
-global_route -start_incremental
-if {$repair_timing_needed} {
-  foreach {kind arguments} {setup {-setup -repair_tns 100} hold {-hold -hold_margin 2}} {
-    if {[catch {repair_timing {*}$arguments} message]} {
-      puts "eco: FAIL $kind repair stopped: $message"
+# Swapping flavours
+# The LVT, RVT and SLVT twins of a cell share their outline and pins, so a swap leaves every wire as
+# routed. Setup repair by resizing or buffering can't run here, since this OpenROAD stops it on a
+# routed database (RSZ-0074), and every detailed route after it takes up all nets again.
+proc twin {master order} {
+  set name [$master getName]
+  foreach {from to} $order {
+    if {[string match "*_ASAP7_75t_$from" $name]} {
+      set twin [[ord::get_db] findMaster "[string range $name 0 end-[string length $from]]$to"]
+      if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth] && [$twin getHeight] == [$master getHeight]} {
+        return $twin
+      }
+      return NULL
     }
   }
+  return NULL
 }
-detailed_placement
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
 
-# Take the wires off nets whose pins changed or moved
-set after_signatures [net_signatures]
-set rerouted 0
-dict for {name pins} $after_signatures {
-  if {![dict exists $before_signatures $name] || [dict get $before_signatures $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets to route again"
-
-# Take the wires off nets with routing violations too
-# The router report names each violation's nets, whose wires are then routed afresh. The names keep
-# their escaped brackets, so the line is split on spaces and not read as a list.
-if {$violations} {
-  set handle [open $build_dir/reports/8_route_drc.rpt]
-  set names {}
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.*)$} $source -> name]} {
-          lappend names $name
+# Cells of the data paths
+# A path lists its pins from the endpoint back to the clock source. Clock buffers, gates and taps
+# keep their flavour, so that the tree's balance stands. Registers take part as the launch or the
+# capture register where the caller asks for it.
+proc path_cells {ends with_launch with_capture} {
+  set cells {}
+  foreach end $ends {
+    set pins [[$end path] pins]
+    if {$with_capture} {
+      set inst [[lindex $pins 0] instance]
+      if {$inst ne "NULL" && $inst ne ""} {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst ne "NULL" && $db_inst ne "" && [regexp {^(DFF|SDF)} [[$db_inst getMaster] getName]]} {
+          dict set cells $db_inst $inst
         }
       }
     }
-  }
-  close $handle
-  set cleared 0
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+    foreach pin [lrange $pins 1 end] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || $db_inst eq ""} {
+        continue
+      }
+      if {$with_launch || ![regexp {^(DFF|SDF)} [[$db_inst getMaster] getName]]} {
+        dict set cells $db_inst $inst
+      }
     }
   }
-  puts "eco: wires of $cleared nets with routing violations taken off"
+  set kept {}
+  dict for {inst sta_inst} $cells {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match ICG* $master] || [string match TAP* $master] || [string match TIE* $master]} {
+      continue
+    }
+    if {[regexp {^(DHL|DLL)} $master]} {
+      continue
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {!$on_clock} {
+      lappend kept $inst $sta_inst
+    }
+  }
+  return $kept
 }
 
-# Route the changed nets
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1
-set left [drc_count $build_dir/reports/8_eco_drc.rpt]
-puts "eco: $left routing violations after the ECO"
-check_antennas -report_file $build_dir/reports/8_eco_antennas.txt
-global_connect
+# Worst setup slack through a cell's outputs, in ps
+proc setup_through {sta_inst} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $sta_inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set hold_setup_room 15.0
+set swaps {}
+
+# Swap cells on failing setup paths to the faster twin
+for {set round 1} {$round <= 30} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set count 0
+  foreach {inst sta_inst} [path_cells $ends 0 1] {
+    set twin [twin [$inst getMaster] {R L L SL}]
+    if {$twin ne "NULL"} {
+      lappend swaps [$inst getName] [[$inst getMaster] getName] [$twin getName]
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  eco_slack "setup round $round, $count cells faster on [llength $ends] endpoints"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Swap cells on failing hold paths to the slower twin where setup has room
+set setup_before_hold [lindex [eco_slack "before hold swaps"] 0]
+for {set round 1} {$round <= 30} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set round_swaps {}
+  foreach {inst sta_inst} [path_cells $ends 1 0] {
+    set master [$inst getMaster]
+    set twin [twin $master {SL L L R}]
+    if {$twin eq "NULL" || [setup_through $sta_inst] < $hold_setup_room} {
+      continue
+    }
+
+    # Keep a swap only if the paths through the cell still meet setup with margin
+    $inst swapMaster $twin
+    if {[setup_through $sta_inst] < $setup_margin} {
+      $inst swapMaster $master
+      continue
+    }
+    lappend round_swaps [$inst getName] [$master getName] [$twin getName]
+  }
+  set figures [eco_slack "hold round $round, [expr {[llength $round_swaps] / 3}] cells slower on [llength $ends] endpoints"]
+
+  # Undo a round that costs setup
+  # A register's slower twin loads its clock net a little differently, which moves its neighbours'
+  # clock arrivals by a tenth of a ps or so. Up to 1 ps is borne.
+  if {[lindex $figures 0] < min($setup_before_hold, $setup_margin) - 1.0} {
+    foreach {name from to} $round_swaps {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $from]
+    }
+    eco_slack "hold round $round undone"
+    break
+  }
+  lappend swaps {*}$round_swaps
+  if {[llength $round_swaps] == 0} {
+    break
+  }
+}
+
+# Log the swaps
+set handle [open $build_dir/reports/8_eco_swaps.txt w]
+foreach {name from to} $swaps {
+  puts $handle "$name $from $to"
+}
+close $handle
+puts "eco: [expr {[llength $swaps] / 3}] flavour swaps, listed in reports/8_eco_swaps.txt"
+if {$violations} {
+  puts "eco: $violations routing violations stay for sign-off, since a detailed route here takes up every net"
+}
 
 # Measure again
-extract_routed
 eco_slack "after the ECO"
 
 write_db $build_dir/8_eco.odb
