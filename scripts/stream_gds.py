@@ -62,7 +62,10 @@ def main():
     if empty_macros:
         print(f"stream: macros without layout in the kit, left empty: {' '.join(empty_macros)}")
 
-    final.write(gds_path)
+    # Name the format, since the flow writes to a temporary name first
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    final.write(gds_path, options)
     print(f"stream: wrote {gds_path} with {final.cells()} cells")
 
 
