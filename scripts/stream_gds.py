@@ -27,6 +27,11 @@ def main():
     config.lef_files = lefs
     config.read_lef_with_def = False
 
+    # Read each wire as one path
+    # Split into two-point paths, a wire whose first or last segment is shorter than half its width
+    # loses that end, which left 19 router patches on M2 out of the partition's GDS.
+    config.joined_paths = True
+
     # Read the DEF
     layout = db.Layout()
     layout.read(def_path, options)

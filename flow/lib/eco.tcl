@@ -184,6 +184,7 @@ proc setup_through {sta_inst} {
 
 set hold_setup_room 15.0
 set swaps {}
+set slew_done {}
 
 # Swap cells on failing setup paths to the faster twin
 for {set round 1} {$round <= 30} {incr round} {
@@ -206,6 +207,44 @@ for {set round 1} {$round <= 30} {incr round} {
     break
   }
 }
+
+# Swap drivers near the slew limit to the faster twin
+# Sign-off's extraction reads some loads a little heavier than the flow's, so drivers within a tenth
+# of the Liberty limit of 320 ps are taken as well. The constraints are read again afterwards.
+set_max_transition 288 [current_design]
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set count 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  if {$inst eq "NULL" || $inst eq "" || [dict exists $slew_done $inst]} {
+    continue
+  }
+  dict set slew_done $inst 1
+  set master [$inst getMaster]
+  if {[regexp {^(ICG|TAP|TIE|DHL|DLL)} [$master getName]]} {
+    continue
+  }
+  set twin [twin $master {R L L SL}]
+  if {$twin ne "NULL"} {
+    lappend swaps [$inst getName] [$master getName] [$twin getName]
+    $inst swapMaster $twin
+    incr count
+  }
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+eco_slack "slew, $count drivers faster"
 
 # Swap cells on failing hold paths to the slower twin where setup has room
 set setup_before_hold [lindex [eco_slack "before hold swaps"] 0]
