@@ -163,7 +163,7 @@ route: $(BUILD)/8_route.odb
 
 # 8 Timing and routing ECO on the extracted wires
 $(BUILD)/8_eco.hash: FORCE $(BUILD)/8_route.odb
-	$(call hash,$(BUILD)/8_route.odb $(COMMON) $(LIB)/eco.tcl $(LIB)/report.tcl $(DESIGN_DIR)/clock.tcl $(SDC))
+	$(call hash,$(BUILD)/8_route.odb $(COMMON) $(LIB)/eco.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(DESIGN_DIR)/clock.tcl $(SDC))
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
 	$(call run,8_eco,$(OPENROAD) $(LIB)/eco.tcl)

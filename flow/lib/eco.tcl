@@ -16,10 +16,13 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires
+# The extraction runs in a session of its own, since extract_parasitics drops the router's patches
+# from the database that this stage writes.
 proc extract_routed {} {
-  global platform_dir build_dir corner_files
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/8_eco.spef
+  global build_dir corner_files thread_count
+  set ::env(EXTRACT_DB) $build_dir/8_route.odb
+  set ::env(EXTRACT_SPEF) $build_dir/8_eco.spef
+  exec openroad -exit -no_init -threads $thread_count flow/lib/extract.tcl >@ stdout 2>@ stderr
   foreach scene [dict keys $corner_files] {
     read_spef -corner $scene $build_dir/8_eco.spef
   }
