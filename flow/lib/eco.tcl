@@ -90,7 +90,9 @@ lassign $before setup_wns setup_tns hold_fast hold_slow
 set violations [drc_count $build_dir/reports/8_route_drc.rpt]
 puts "eco: $violations routing violations in the routed design"
 
-set setup_margin 5.0
+# Sign-off times port paths from a later reference register than this flow's port reference pin,
+# and read the partition's worst input path 7 ps worse than the flow did, so setup keeps 12 ps.
+set setup_margin 12.0
 set hold_margin 4.0
 set repair_timing_needed [expr {$setup_wns < $setup_margin || $hold_fast < $hold_margin || $hold_slow < $hold_margin}]
 if {!$repair_timing_needed && $violations == 0} {
