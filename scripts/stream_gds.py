@@ -7,6 +7,50 @@ import sys
 import klayout.db as db
 
 
+# Drop wire ends that their neighbour's extension already covers
+# The router ends some wires with a segment a few nm long and no extension, inside the half-width
+# extension of the segment before. KLayout's DEF reader cuts such a wire back to that short end, and
+# the GDS then misses the end of the wire that the database has. The point is dropped, unless a via
+# stands on it.
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
+
+
+def trim_short_ends(text, limit=8):
+    lines = text.split("\n")
+    start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
+    body = " \n ".join(lines[start + 1:end])
+    tokens = re.split(r"(\([^()]*\))", body)
+    trimmed = 0
+    current = None
+    current_extension = None
+    points = 0
+    for index, token in enumerate(tokens):
+        match = POINT.fullmatch(token.strip()) if token.startswith("(") else None
+        if match is None:
+            if re.search(r"\b(ROUTED|NEW|FIXED|COVER|SHIELD|NOSHIELD)\b|;|\+|RECT|VIRTUAL", token):
+                current = None
+                points = 0
+            continue
+        x, y, extension = match.groups()
+        if not re.fullmatch(r"-?\d+|\*", x) or not re.fullmatch(r"-?\d+|\*", y):
+            current = None
+            points = 0
+            continue
+        point = (int(x) if x != "*" else current[0], int(y) if y != "*" else current[1]) if current else (int(x), int(y))
+        following = tokens[index + 1] if index + 1 < len(tokens) else ""
+        ends_wire = re.match(r"\s*(\n\s*)?(;|NEW\b|\+)", following) is not None
+        covered = current is not None and current_extension is None and points >= 2
+        if extension == "0" and covered and ends_wire and abs(point[0] - current[0]) + abs(point[1] - current[1]) <= limit:
+            tokens[index] = ""
+            trimmed += 1
+            continue
+        current, current_extension = point, extension
+        points += 1
+    lines[start + 1:end] = "".join(tokens).split(" \n ")
+    return "\n".join(lines), trimmed
+
+
 def main():
     if len(sys.argv) != 4:
         print("usage: stream_gds.py DEF GDS TOP")
@@ -32,9 +76,16 @@ def main():
     # loses that end, which left 19 router patches on M2 out of the partition's GDS.
     config.joined_paths = True
 
-    # Read the DEF
+    # Read the DEF, with the short wire ends dropped
+    with open(def_path) as handle:
+        text, trimmed = trim_short_ends(handle.read())
+    trimmed_path = gds_path + ".def"
+    with open(trimmed_path, "w") as handle:
+        handle.write(text)
+    print(f"stream: dropped {trimmed} short wire ends")
     layout = db.Layout()
-    layout.read(def_path, options)
+    layout.read(trimmed_path, options)
+    os.remove(trimmed_path)
     top = layout.cell(top_name)
     if top is None:
         print(f"stream: FAIL {def_path} has no cell {top_name}")
