@@ -74,6 +74,12 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash $(TOP_FLOW)/cts.tcl
 	@grep "^cts: " $(LOGS)/7_cts.log
 	@grep "^report: " $(LOGS)/7_cts.log
 
+# Its global route stage repairs in two rounds with the tree stage's margins
+$(BUILD)/8_grt.odb: $(BUILD)/8_grt.hash $(TOP_FLOW)/grt.tcl
+	$(call run,8_grt,$(OPENROAD) $(TOP_FLOW)/grt.tcl)
+	@grep "^route: \|GRT-0018\|ANT-0002" $(LOGS)/8_grt.log
+	@sed -n '/GRT-0096/,/^Total/p' $(LOGS)/8_grt.log
+
 # Sign-off feed points, seven on each strap under each bump
 $(BUILD)/bumps.toml: $(BUILD)/3_pdn.odb scripts/bumps.tcl
 	$(call run,bumps,BUMPS_DB=$(BUILD)/3_pdn.odb BUMPS_OUT=$@.tmp $(OPENROAD) scripts/bumps.tcl)
