@@ -55,7 +55,10 @@ for {set column [expr {-$reach}]} {$column <= $reach} {incr column} {
 # V7 arrays at the rule's least pitch put about 175 cuts in every crossing of an M7 and an M8
 # strap, 4.9 million in all, mostly over the partitions, and the detailed router holds every one in
 # memory. Three times that pitch leaves about 26 cuts a crossing and 0.7 million in all.
-add_pdn_connect -grid top -layers {M1 M2}
+# The rails' V1 arrays at the least pitch gave 4.4 million cuts, about half of what the detailed
+# router keeps for each spine tile that it has routed. A cut every 0.54 um leaves 0.3 million, and
+# no point of a rail lies more than 0.27 um from one.
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078

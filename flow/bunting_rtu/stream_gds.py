@@ -28,6 +28,11 @@ def main():
     config.lef_files = lefs
     config.read_lef_with_def = False
 
+    # Read each wire as one path
+    # Split into two-point paths, a wire whose first or last segment is shorter than half its width
+    # loses that end, as 19 router patches on M2 did in the partition's GDS.
+    config.joined_paths = True
+
     # Read the DEF
     layout = db.Layout()
     layout.read(def_path, options)
@@ -91,7 +96,10 @@ def main():
     if empty_macros:
         print(f"stream: macros without layout in the kit, left empty: {' '.join(empty_macros)}")
 
-    final.write(gds_path)
+    # Name the format, since the flow writes to a temporary name first
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    final.write(gds_path, save_options)
     print(f"stream: wrote {gds_path} with {final.cells()} cells")
 
 
