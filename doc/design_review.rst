@@ -114,7 +114,8 @@ First review
      - The outline is set from the first routed partition and frozen at RTL freeze. The first estimate is now
        18,180 um2.
      - Floorplan check script, which projects each stage to routing: run C02 holds 54.6% and run C05 54.4% after global
-       routing, and the check on C05's detail-routed database passes at 54.4%.
+       routing, and the check on C05's detail-routed database passes at 54.4%. The clock report gives 54.49% on run
+       C07's final database.
    * - DR-12
      - An SRAM read in cycle 6 needs its chip enable at the end of cycle 5, straight out of the 64-way pick, on a path
        that already fills the period.
@@ -122,7 +123,8 @@ First review
      - The chip enable is a register, loaded from an OR over the slots eligible to pop from that bank, which is formed
        beside the pick rather than from it.
      - Timing report of the SRAM enable paths in run C02: 801.9 to 870.5 ps of slack at SS when placed, 731.2 to
-       753.6 ps after the clock tree; 753.1 to 814.8 ps after the clock tree in run C05.
+       753.6 ps after the clock tree; 753.1 to 814.8 ps after the clock tree in run C05; 719.9 to 745.7 ps on run
+       C07's final database, after its ECO.
    * - DR-13
      - The 16 reserved bits of the ray word have no field in the request, the slot table or the world-ray row.
      - minor

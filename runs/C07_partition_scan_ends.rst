@@ -91,8 +91,78 @@ Results
 Both changes move every cell, so part of the setup difference is the placement's own spread and not the changes
 themselves. The SRAM enable paths of design review DR-12 keep 718.9 to 743.7 ps of slack after the tree.
 
-Not done
+Detailed route
+--------------
+
+The detailed route started from C07's ``8_grt.odb`` at 12 threads and took 3 h 34 min (C05: 4 h 13 min at 11
+threads). The passes left 22,488, 4,866, 4,084, 175, 16, 3 and 3 violations, and from the eighth pass on the same one
+violation, which 57 more passes did not clear:
+
+::
+
+   violation type: Metal Spacing
+   	srcs: inst:u_ray_store.u_active.u_macro net:u_descent_unit.world_row\[0\]
+   	bbox = (34.2940, 92.9760) - (34.3300, 93.0240) on Layer M4
+
+It is C05's violation again, at the same place. The active ray store (``fakeram7_64x256``, mirrored, with its pins on
+the east edge at x 34.29 to 34.33 um) ends at y 92.976 um, and the marker sits on M4 in the pin column just above the
+macro's north-east corner, where ``world_row[0]`` passes. Since it came back in both runs, the next floorplan should
+keep M4 out of the strip above that corner. The router found no antenna violation.
+
+ECO and final database
+----------------------
+
+On the extracted wires the routed partition missed setup at SS by 37.0 ps (TNS -1577.4 ps) and hold at FF by 3.8 ps.
+The flavour-swap ECO of run E01, with 12 ps of setup margin, brought it to:
+
+::
+
+   eco: routed, setup slow WNS -37.0 ps TNS -1577.4 ps, hold fast WNS -3.8 ps, hold slow WNS 10.5 ps
+   eco: setup round 1, 1878 cells faster on 369 endpoints, setup slow WNS 10.4 ps TNS 0.0 ps, hold fast WNS -3.8 ps, hold slow WNS 2.6 ps
+   eco: setup round 2, 17 cells faster on 1 endpoints, setup slow WNS 12.1 ps TNS 0.0 ps, hold fast WNS -3.8 ps, hold slow WNS 2.6 ps
+   eco: slew, 19 drivers faster, setup slow WNS 12.1 ps TNS 0.0 ps, hold fast WNS -3.8 ps, hold slow WNS 2.6 ps
+   eco: hold round 1, 18 cells slower on 18 endpoints, setup slow WNS 12.1 ps TNS 0.0 ps, hold fast WNS 3.2 ps, hold slow WNS 10.6 ps
+   eco: 1932 flavour swaps, listed in reports/8_eco_swaps.txt
+   report: flavours LVT 17754 RVT 26513 SLVT 1691 (SLVT 3.7%)
+   report: core 122.58 x 183.60 um, cell area 7653 um2, utilization 54.5%
+
+A first ECO of the same routed database, with 5 ps of setup margin, ended at +5.3 ps in the flow, and sign-off then
+read -1.6 ps at one input path (``transform_rsp_valid`` to ``u_transform_rsp_link.entry_valid[1]``), since it times
+port paths from a later reference register than the flow's port reference pin. That database had also lost the
+router's patches: the ECO had called ``extract_parasitics`` in the session that wrote it, which drops them. The ECO
+now extracts in a session of its own, and the database above keeps every patch.
+
+The SRAM enable paths of design review DR-12 keep 719.9 to 745.7 ps of slack on the final database.
+
+Sign-off
 --------
 
-C07 stopped after global routing: its detailed route, ECO, GDS, views, IR map and sign-off are open, and it is the
-database that the next detailed route starts from.
+``signoff run -j 12 signoff/traversal_partition.toml --record`` on the final database, GDS and views took 34 min::
+
+   FAIL  routing      5 of 6 items passed, 1480 s
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_ray_store.u_active.u_macro and u_descent_unit.world_row[0] at 34.312 93.000 um
+   FAIL  slack        42 of 43 items passed, 475 s
+           fail pending/*: nothing fails under the pending row traversal_partition:slack: remove the row
+   FAIL  clocks       7 of 10 items passed, 2016 s
+           fail port_skew/func/SS/clk: 0.057362 ns (at most 0.053334), node_req_data[4]$_DFF_P_/CLK at 0.3177, mean 0.3751; 1 of 2048 port registers over
+           fail slew/func/TT: 66.608 ps (at most 60), node_req_data[4]$_DFF_P_/CLK; 9 of 11066 pins over
+   SIGNOFF FAIL traversal_partition (not signed off): 24 passed; failed: routing, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Sign-off reads setup at +8.6 ps and hold at +3.2 ps over every mode and corner, so the slack check failed only on its
+stale pending row, which is now removed. Drc, lvs, gatesim, equivalence, the RTL match, power, IR, electrical and the
+rest pass. The routing marker is the router's own, and the clock check fails on one leaf: the flops with
+``node_req_data[4]`` get 66.6 ps of clock slew at TT against 60 ps, and that register arrives 57.4 ps before the port
+registers' mean at SS against 53.3 ps. Both stand in ``signoff/pending``. The run wrote ``runs/signoff.csv``.
+
+Two earlier runs on the way there found what the record of run E01 does not show. A rehearsal on C05's ECO database
+failed structure (the word formats' constant outputs and unread inputs, now listed under ``[[allow]]``), lvs (19 short
+M2 wire ends that KLayout's DEF reader dropped from the GDS; the stream now reads joined paths and drops an end point
+that the previous segment's extension covers) and routing, drc and electrical on the lost patches and one driver
+near the slew limit. A first run on C07, on the ECO database with 5 ps of margin and without patches, was stopped once it had failed lvs
+on 8 wire ends and setup by 1.6 ps.
+
+Not checked
+-----------
+
+The project's own IR map has not yet been taken on C07, so the partition's share of the drop (pending row
+``ir_share``) rests on C05. Leakage after the flavour swaps was not compared with C05's.

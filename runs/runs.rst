@@ -110,9 +110,19 @@ something.
      - 0
      -
      -
+   * - C07
+     - partition
+     - 8bde6a5
+     - detailed route, flavour ECO, GDS and views (flow's extraction after the ECO)
+     - 12.1
+     - 0.0
+     - 3.2
+     - 0
+     - 1
+     - 7653
    * - E01
      - partition
-     - 
+     - fa7bacd
      - flavour-swap ECO on C05's routed partition
      - -6.8
      - -6.8
@@ -191,6 +201,17 @@ something.
      - 0
      -
      - 10198
+   * - T08
+     - top
+     - 1a2f7c5
+     - global route on interim views of C07's globally routed partition (slack after the stage's two repair rounds);
+       detailed route stopped at 25 GB in its first pass
+     - 3.9
+     - 0.0
+     - 6.0
+     - 0
+     -
+     - 10250
    * - V01
      - both levels
      - 005fade
@@ -264,6 +285,7 @@ Records
    T05_top_clock_tree
    T06_top_clock_tree
    T07_top_keepout_row
+   T08_top_c07_views
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

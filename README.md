@@ -8,48 +8,57 @@ each with four SRAM macros, around a top-level spine.
 
 ![Traversal partition after detailed routing](runs/pictures/partition_route.png)
 
-The picture shows the partition of run C05 after detailed routing: the two ray stores on the west edge, the stack banks
-on the north and south edges, the pins on the east edge that faces the spine, and the rows kept free beside the
-south-half pins.
+The picture shows the partition of run C07 after detailed routing and its ECO: the two ray stores on the west edge,
+the stack banks on the north and south edges, the pins on the east edge that faces the spine, and the rows kept free
+beside the south-half pins.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 005fade: later RTL changes need a reason from a report, a
 review or a failing test, given in their commit. The partition's outline is frozen at a core of 122.58 x 183.60 um, set
 so that cells, taps and macros fill 54% of it within one point once the clock tree and repair have added their cells.
-The partition of run C05 is routed: detailed routing took 4 h 13 min at 11 threads and left one violation. On its
-extracted wires it misses setup at SS by 51.7 ps, and the ECO stage cannot repair setup on the routed database
-(RSZ-0074 in every form tried), so its ECO, final database, GDS, views and the full `signoff run` are open. Run C07,
-which ends each scan chain at its own pins and moves the M5 straps for the clock input's drop, reached global routing
-with -12.6 ps of setup and met hold, and is the database that the next detailed route starts from. The top routes
-globally with no overflow after its tree (run T07, on an abstract of C05's globally routed partition); its detailed
-route needs more memory than was free beside the partition's. The table gives each target against its latest
-measured figure.
+
+The partition of run C07 is routed, through its ECO, to GDS and hand-off views. Detailed routing took 3 h 34 min at
+12 threads and left one violation, at the north-east corner of the active ray store, as in run C05. The ECO stage swaps
+cells between their LVT, RVT and SLVT twins on the extracted wires, which changes no wire: it took setup at SS from
+-37.0 ps to +12.1 ps and hold at FF from -3.8 ps to +3.2 ps (run E01 gives the method). Its full `signoff run` reads setup
+at +8.6 ps and hold at +3.2 ps over every mode and corner, and passes drc, lvs, gate-level simulation, equivalence,
+power and IR. It fails routing on that one violation and clocks on one leaf of the tree, which gives the flops of
+`node_req_data[4]` 66.6 ps of clock slew at TT (limit 60 ps) and clocks that register 57.4 ps ahead of the port
+registers' mean at SS (limit 53.3 ps). Both stand in `signoff/pending`.
+
+The top routes globally with no overflow and meets setup and hold on its global routes (run T08, on views of C07's
+globally routed partition, and again on the routed partition's views). Its detailed route has not run to the end: the
+router keeps 22 to 30 MB for every spine tile that it has routed, and a trial at 6 threads passed 25 GB before a fifth
+of its first pass. The rails' V1 arrays, half of that memory, now have a coarser cut pitch that has not yet run. The
+top's GDS and its full `signoff run` are therefore open. The table gives each target against its latest measured
+figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a) |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed and extracted -51.7 ps (TNS -4108.0 ps); C07 after global route repair -12.6 ps; top after global route repair -46.3 ps (TNS -3309.6 ps), after its tree -102.8 ps on the north partitions' scan_out paths | C05 (1b04ead), C07 (69de4a1), T07 (0b541fe) |
-| Hold at SS and FF, 8 ps | slack not negative | partition routed and extracted -3.4 ps at FF, -5.1 ps at SS; C07 after global route repair +3.8 ps at FF; top after global route repair -10.1 ps at FF | C05 (1b04ead), C07 (69de4a1), T07 (0b541fe) |
-| Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,551 after global route | C05 (1b04ead) |
-| Top cells | about 17,000 | 47,713 after synthesis, 63,470 after the tree | S01 (a4d6d98), T06 (0de55b0) |
-| Partition utilization | 54% within one point | 54.4% after global route (detailed routing adds no cells) | C05 (1b04ead) |
-| SLVT share | at most 32% at each level | partition 1.73% after global route, top 0.80% after its tree | V02 (28633ce) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.6 ps at sign-off; flow's extraction -37.0 ps before the ECO and +12.1 ps after it; top after global route repair +3.9 ps, +1.4 ps on the routed partition's views | C07 (8bde6a5), T08 (1a2f7c5) |
+| Hold at SS and FF, 8 ps | slack not negative | partition routed: +3.2 ps at sign-off; flow's extraction +3.2 ps at FF after the ECO; top after global route repair +6.0 ps at FF, +3.8 ps on the routed partition's views | C07 (8bde6a5), T08 (1a2f7c5) |
+| Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,958 routed | C07 (8bde6a5) |
+| Top cells | about 17,000 | 47,713 after synthesis, 64,443 after global route repair | S01 (a4d6d98), T08 (1a2f7c5) |
+| Partition utilization | 54% within one point | 54.49% on the final database (clock report) | C07 (8bde6a5) |
+| SLVT share | at most 32% at each level | partition 3.68% routed, after the ECO; top 1.05% after global route | C07 (8bde6a5), T08 (1a2f7c5) |
 | Idle power | at most 15% of full load | 6.1% (estimate: partition after global route, top after its tree, parasitics from placement) | V02 (28633ce) |
 | Partial-load power | at most 60% of full load | 46.0% (same estimate) | V02 (28633ce) |
-| Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | both levels added: VDD 1.24%, VSS 1.67%; partition VDD 1.03%, over its share at the clock input's buffer; top VDD 1.28%, VSS 1.45% (estimates) | V02 (28633ce) |
-| Global route of the top | no overflow | 0 after the tree, in 3 extra rounds | T07 (0b541fe) |
-| Detailed route of the partition | no violation | 1 (M4 spacing at an SRAM pin) after 4 h 13 min at 11 threads | C05 (1b04ead) |
+| Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | both levels added: VDD 1.24%, VSS 1.67%; partition VDD 1.03%, over its share at the clock input's buffer; top VDD 1.28%, VSS 1.45% (estimates); sign-off's own IR check passes on C07 at full load | V02 (28633ce), C07 (8bde6a5) |
+| Global route of the top | no overflow | 0 after the tree, in 2 extra rounds | T08 (1a2f7c5) |
+| Detailed route of the partition | no violation | 1 (M4 spacing at the active ray store's north-east corner) after 3 h 34 min at 12 threads | C07 (69de4a1) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | V01 (732b45a) |
-| Scan shift | every chain shifts | all 29 chains shift on the partition's globally routed and the top's placed netlists | V02 (e7f8660) |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass at both levels; the full run is open | V02 (bca7008) |
+| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C07); all 29 on the top's placed netlist | C07 (8bde6a5), V02 (e7f8660) |
+| Sign-off | SIGNOFF PASS at both levels | partition: full run fails routing (one marker) and clocks (one leaf), both pending, with 24 checks passing; top: lock, design, bench, coverage and mutants pass, and its full run waits on its detailed route | C07 (8bde6a5), V02 (bca7008) |
 
-Runs C05, T06 and V02 ran on the RTL of 005fade (the top's RTL is unchanged since a365539), with the flow and scripts
-as the named commits hold them. Every top figure rests on views of a globally routed partition, not a routed one. The
-runs table is [runs/runs.rst](runs/runs.rst), and each run that decided something has a record there.
+Run C07's detailed route ran with the flow of 69de4a1, its ECO, final stage and GDS with that of 8bde6a5, and all of
+C07 on the RTL of 005fade (the top's RTL is unchanged since a365539). Every top figure rests on views of the partition,
+not on a routed top. The runs table is [runs/runs.rst](runs/runs.rst), and each run that decided something has a
+record there.
 
 ## Repository
 
@@ -89,7 +98,7 @@ checks. It takes hours, and every step runs even after one has failed.
 | Target | Result |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | partition stages under `build/traversal_partition/` |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | partition clock tree, routing, ECO on the routed design, GDS and hand-off views |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, GDS and hand-off views |
 | `make place-top`, `cts-top`, `grt-top`, `final-top`, `gds-top` | top stages under `build/bunting_rtu/` |
 | `make bumps-top`, `grid-ir-top`, `route-top` | the bumps' feed points, early drop at the bumps, the spine cut table of the global route |
 | `make scan-sim`, `four-state` | scan shift through every chain, four-state simulation of the top |
@@ -101,18 +110,14 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- Setup on the routed partition. The ECO stage's repair stops with RSZ-0074 on a routed database, and its detailed
-  route reroutes every net (about four hours here), so timing must close at global routing with the extracted
-  wires' 23 ps in hand, or the ECO must route only the nets that it changes.
-- Detailed routing of C07, then its ECO, GDS, views and the full `signoff run`. Detailed routing of the partition takes
-  about four hours, whatever the thread count beyond eight, so it starts first in a session.
-- The top's detailed route (design review DR-1), which held 22.4 GB at 4 threads in its first pass, then its GDS and
-  the full `signoff run` on the routed partition's views.
-- The north partitions' `scan_out` paths miss the top's func budget by up to 102.8 ps on C05's views. C07's chains end
-  at their pins, which gives 67 to 124 ps back at the partition.
-- Gate enables fed from ports at the top: `pipe0_req_ready` into the crossbar's pipe 0 output gates misses by 27.2 ps
-  after global route repair. The tree stage now clocks such gates one buffer later, which has not run in the flow.
-- The partition's VDD drop at 1.25 times full load read 1.03% against its 1.0% share (V02), at its clock input buffer.
-  C07 moves the M5 straps there, and its drop has not been measured.
-- Routed figures for power, IR, SLVT share and port clocks, flat timing across the levels, and the scan shift
-  simulation on the final netlists.
+- The partition's last routing marker, at the north-east corner of the active ray store, came back in runs C05 and
+  C07. The next floorplan keeps M4 out of the strip above that corner.
+- One leaf of the partition's tree, at `node_req_data[4]`, misses sign-off's clock slew at TT and port skew at SS by
+  a few ps. The ECO keeps clock cells as built, so the tree stage must mend it in the next run.
+- The top's detailed route. The router keeps 22 to 30 MB for every spine tile it has routed, and half of that came
+  from the rails' V1 arrays, which now have a 0.54 um cut pitch. The top rebuilds from its grid stage (about 80 min
+  at 3 threads) and needs 35 GB or more for its route, then its ECO, GDS and full `signoff run` on the routed
+  partition's views.
+- The partition's share of the IR drop (pending row `ir_share`) was last measured on C05 after global routing.
+  C07 moved the M5 straps at the clock input.
+- Flat timing across both levels and the top's scan shift simulation wait on the top's final database.
