@@ -164,5 +164,7 @@ on 8 wire ends and setup by 1.6 ps.
 Not checked
 -----------
 
-The project's own IR map has not yet been taken on C07, so the partition's share of the drop (pending row
-``ir_share``) rests on C05. Leakage after the flavour swaps was not compared with C05's.
+At 1.25 times full load the project's IR map reads 0.65% on VDD and VSS of the routed partition (C05 after global
+routing: 1.03% and 0.96%), within its 1.0% share, with the worst VDD point at a clock buffer in the core
+(``clkbuf_2_1__f_core_clock_regs``) and no longer at the clock input on the east edge. With the top of T08 the two
+levels add to 0.88% on VDD and 1.42% on VSS. Leakage after the flavour swaps was not compared with C05's.

@@ -44,9 +44,9 @@ figure.
 | Top cells | about 17,000 | 47,713 after synthesis, 64,443 after global route repair | S01 (a4d6d98), T08 (1a2f7c5) |
 | Partition utilization | 54% within one point | 54.49% on the final database (clock report) | C07 (8bde6a5) |
 | SLVT share | at most 32% at each level | partition 3.68% routed, after the ECO; top 1.05% after global route | C07 (8bde6a5), T08 (1a2f7c5) |
-| Idle power | at most 15% of full load | 6.1% (estimate: partition after global route, top after its tree, parasitics from placement) | V02 (28633ce) |
-| Partial-load power | at most 60% of full load | 46.0% (same estimate) | V02 (28633ce) |
-| Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | both levels added: VDD 1.24%, VSS 1.67%; partition VDD 1.03%, over its share at the clock input's buffer; top VDD 1.28%, VSS 1.45% (estimates); sign-off's own IR check passes on C07 at full load | V02 (28633ce), C07 (8bde6a5) |
+| Idle power | at most 15% of full load | 6.2% (5.502 of 89.047 mW); partition routed with extracted wires, top after global route with parasitics from placement | C07 (8bde6a5), T08 (1a2f7c5) |
+| Partial-load power | at most 60% of full load | 46.0% (40.938 mW), same netlists | C07 (8bde6a5), T08 (1a2f7c5) |
+| Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition routed VDD 0.65%, VSS 0.65%; top VDD 1.32%, VSS 1.65% (placed grid of T08, before the V1 pitch change); both added VDD 0.88%, VSS 1.42% ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | C07 (8bde6a5), T08 (1a2f7c5) |
 | Global route of the top | no overflow | 0 after the tree, in 2 extra rounds | T08 (1a2f7c5) |
 | Detailed route of the partition | no violation | 1 (M4 spacing at the active ray store's north-east corner) after 3 h 34 min at 12 threads | C07 (69de4a1) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
@@ -118,6 +118,5 @@ Each stage saves its database and reruns only when the content of its inputs cha
   from the rails' V1 arrays, which now have a 0.54 um cut pitch. The top rebuilds from its grid stage (about 80 min
   at 3 threads) and needs 35 GB or more for its route, then its ECO, GDS and full `signoff run` on the routed
   partition's views.
-- The partition's share of the IR drop (pending row `ir_share`) was last measured on C05 after global routing.
-  C07 moved the M5 straps at the clock input.
+- The top's drop on its new grid, whose rail vias now have a 0.54 um cut pitch, has not been measured.
 - Flat timing across both levels and the top's scan shift simulation wait on the top's final database.
