@@ -149,7 +149,8 @@ Sign-off
    SIGNOFF FAIL traversal_partition (not signed off): 24 passed; failed: routing, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Sign-off reads setup at +8.6 ps and hold at +3.2 ps over every mode and corner, so the slack check failed only on its
-stale pending row, which is now removed. Drc, lvs, gatesim, equivalence, the RTL match, power, IR, electrical and the
+stale pending row, which is now removed. Run again alone with the new rows (``--only slack,clocks``), slack passes
+and clocks is open on its pending row. Drc, lvs, gatesim, equivalence, the RTL match, power, IR, electrical and the
 rest pass. The routing marker is the router's own, and the clock check fails on one leaf: the flops with
 ``node_req_data[4]`` get 66.6 ps of clock slew at TT against 60 ps, and that register arrives 57.4 ps before the port
 registers' mean at SS against 53.3 ps. Both stand in ``signoff/pending``. The run wrote ``runs/signoff.csv``.
