@@ -23,7 +23,8 @@ The partition of run C07 is routed, through its ECO, to GDS and hand-off views. 
 cells between their LVT, RVT and SLVT twins on the extracted wires, which changes no wire: it took setup at SS from
 -37.0 ps to +12.1 ps and hold at FF from -3.8 ps to +3.2 ps (run E01 gives the method). Its full `signoff run` reads setup
 at +8.6 ps and hold at +3.2 ps over every mode and corner, and passes drc, lvs, gate-level simulation, equivalence,
-power and IR. It fails routing on that one violation and clocks on one leaf of the tree, which gives the flops of
+power and IR. Besides a stale pending row of the slack check, since removed, it fails routing on that one violation
+and clocks on one leaf of the tree, which gives the flops of
 `node_req_data[4]` 66.6 ps of clock slew at TT (limit 60 ps) and clocks that register 57.4 ps ahead of the port
 registers' mean at SS (limit 53.3 ps). Both stand in `signoff/pending`.
 
