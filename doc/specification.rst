@@ -832,6 +832,11 @@ through its clock-to-output and at least one buffered wire of the spine. Its out
 minimum outside delay. The top times the hold of each partition input against the partition's timing model, so it
 must deliver those 20 ps, which its spine wires give with room.
 
+Each data input of a partition takes an edge of at most 80 ps, at every corner. The partition's timing model gives
+each input one setup and one hold figure; its setup figures are found at an 80 ps edge and its hold figures at a
+sharp one, so both are safe for any edge within the limit, and the model carries the limit on each input pin, where
+the top's repair and sign-off read it. The same holds for the top's own views.
+
 Clock domain crossings are bounded by a maximum delay of one ``clk`` period with no hold check. Each such exception
 carries its reason in the constraints.
 

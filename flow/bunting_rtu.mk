@@ -7,6 +7,7 @@ TOP_FLOW := flow/$(TOP_DESIGN)
 export PARTITION_LEF ?= build/traversal_partition/traversal_partition.lef
 export PARTITION_LIB_SS ?= build/traversal_partition/traversal_partition_SS.lib
 export PARTITION_LIB_FF ?= build/traversal_partition/traversal_partition_FF.lib
+export PARTITION_LIB_TT ?= build/traversal_partition/traversal_partition_TT.lib
 
 .PHONY: floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
 	partition-views-interim

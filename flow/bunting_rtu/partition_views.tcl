@@ -49,6 +49,12 @@ foreach file $::env(SDC_FILES) {
   read_sdc $copy
 }
 
+# Time the data inputs at their transition limit for setup and at a sharp edge for hold
+# As the routed partition's views do (flow/lib/views.tcl), with the same limit on each input pin.
+set model_input_transition 80.0
+set_input_transition -max $model_input_transition [all_inputs -no_clocks]
+set_input_transition -min 0.0 [all_inputs -no_clocks]
+
 # Write the timing model
 # The model takes the tree's own latency into its arcs, and no source latency beside it. The
 # constraints propagate the clock only where they choose a reference pin themselves, so a stored
@@ -59,11 +65,12 @@ if {[info exists ::clock_tree_built]} {
 }
 write_timing_model -library_name traversal_partition_$view_corner -cell_name traversal_partition \
   $build_dir/traversal_partition_$view_corner.lib
+source flow/lib/abstract.tcl
+limit_model_input_transition $build_dir/traversal_partition_$view_corner.lib $model_input_transition
 puts "partition_views: $build_dir/traversal_partition_$view_corner.lib"
 
 # Write the abstract once
 if {$view_corner eq "SS"} {
-  source flow/lib/abstract.tcl
   write_partition_abstract $build_dir/traversal_partition.lef
   puts "partition_views: $build_dir/traversal_partition.lef"
 }

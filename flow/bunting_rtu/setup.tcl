@@ -16,10 +16,15 @@ set scan_chain_end south
 # The partition's abstract and timing views, unless the environment names others.
 set partition_views build/traversal_partition
 set partition_lef $partition_views/traversal_partition.lef
-set partition_libs [dict create SS $partition_views/traversal_partition_SS.lib FF $partition_views/traversal_partition_FF.lib]
+# The flow times the top at SS and FF; only the top's own TT view reads the partition's TT view.
+set partition_libs [dict create SS $partition_views/traversal_partition_SS.lib FF $partition_views/traversal_partition_FF.lib \
+  TT $partition_views/traversal_partition_TT.lib]
 if {[info exists ::env(PARTITION_LEF)]} {
   set partition_lef $::env(PARTITION_LEF)
   set partition_libs [dict create SS $::env(PARTITION_LIB_SS) FF $::env(PARTITION_LIB_FF)]
+  if {[info exists ::env(PARTITION_LIB_TT)]} {
+    dict set partition_libs TT $::env(PARTITION_LIB_TT)
+  }
 }
 
 # The top holds no SRAM of its own, only the hardened partitions

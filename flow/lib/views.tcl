@@ -39,6 +39,15 @@ foreach file $::env(SDC_FILES) {
   read_sdc $copy
 }
 
+# Time the data inputs at their transition limit for setup and at a sharp edge for hold
+# write_timing_model gives each input one setup and one hold figure at the input transition that it
+# is given. Flat timing of T10 with C08 showed a 784 ps edge at a partition's scan input whose model
+# figure assumed a sharp one. The model's inputs therefore carry a limit, and its setup figures are
+# taken at that limit and its hold figures at a sharp edge, so that both are safe below the limit.
+set model_input_transition 80.0
+set_input_transition -max $model_input_transition [all_inputs -no_clocks]
+set_input_transition -min 0.0 [all_inputs -no_clocks]
+
 # Propagate the tree's clocks
 # The constraints' reference-pin branch leaves them ideal, and the model must carry the tree.
 set_propagated_clock [all_clocks]
@@ -47,11 +56,12 @@ set_propagated_clock [all_clocks]
 # The model takes the tree's own latency into its arcs, and no source latency beside it.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $view_dir/${design}_$view_corner.lib
+source flow/lib/abstract.tcl
+limit_model_input_transition $view_dir/${design}_$view_corner.lib $model_input_transition
 puts "views: $view_dir/${design}_$view_corner.lib"
 
 # Write the abstract, netlist and constraints once
 if {$view_corner eq "SS"} {
-  source flow/lib/abstract.tcl
   write_partition_abstract $view_dir/$design.lef
   set fillers {}
   foreach lib [[ord::get_db] getLibs] {
