@@ -251,7 +251,7 @@ signoff-partition:
 	$(SIGNOFF) signoff/traversal_partition.toml --out build/signoff/traversal_partition
 
 signoff-top: signoff-partition
-	$(MAKE) DESIGN=$(TOP_DESIGN) gds
+	$(MAKE) DESIGN=$(TOP_DESIGN) views
 	$(SIGNOFF) signoff/$(TOP_DESIGN).toml --out build/signoff/$(TOP_DESIGN)
 
 # Rebuild every level to GDS, run the sign-off command at each, then the project's own checks
