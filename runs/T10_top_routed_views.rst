@@ -119,9 +119,12 @@ partition's to a fifth). The third took off a tenth, as the partition's third di
 fell to 239. The process peaked at 28.9 GB, more than T09's trial on the interim abstract (18.8 GB in the
 first 40% of its first pass), and fits beside the machine's other work.
 
-The fourth pass stood at 1,433 violations when 30% of it was done, 21 minutes in::
+A reading of the route log after the stop shows one more pass than this record first gave: the fourth pass ended
+with 1,708 violations after 18 min 53 s, and the fifth stood at 1,433 when 20% of it was done, 2 minutes in::
 
-       Completing 30% with 1433 violations.
+   [INFO DRT-0199]   Number of violations = 1708.
+   [INFO DRT-0267] cpu time = 03:12:42, elapsed time = 00:18:53, memory = 24267.73 (MB), peak = 28892.57 (MB)
+       Completing 20% with 1433 violations.
 
 It was then stopped, so the top's ECO, final database, GDS and
 full sign-off run did not run. The next run rebuilds the top from its floorplan on the partition's new abstract,

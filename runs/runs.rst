@@ -237,7 +237,7 @@ something.
      - top
      - 6bfd118
      - global route on the views of C08's routed partition (slack after the stage's two repair rounds); detailed
-       route stopped in its fourth pass at 1,433 violations, 30% through
+       route stopped in its fifth pass at 1,433 violations (1,708 after the fourth)
      - 5.0
      - 0.0
      - 6.1

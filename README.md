@@ -31,8 +31,8 @@ rounds, the second on the new routes.
 The top was rebuilt on the routed partition's views (run T10). It routes globally with no overflow and meets setup
 and hold on its global routes. The rails' V1 arrays now have a 0.54 um cut pitch, which cut the router's V1 region
 query to a ninth and its pin access to half, and the detailed route now fits in 48 GB of memory (28.9 GB at its peak
-at 11 threads). It left 46,345, 14,763 and 13,389 violations after its first three passes (29, 37 and 29 minutes),
-and was stopped in its fourth pass, which stood at 1,433 at 30%. The top's GDS and its full `signoff run` are open. The table gives
+at 11 threads). It left 46,345, 14,763, 13,389 and 1,708 violations after its first four passes (29, 37, 29 and 19
+minutes), and was stopped in its fifth pass, which stood at 1,433 at 20%. The top's GDS and its full `signoff run` are open. The table gives
 each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
@@ -116,7 +116,7 @@ Each stage saves its database and reruns only when the content of its inputs cha
   partition reruns from that stage (about 2 h 10 min at 12 threads to its views) to confirm it at sign-off.
 - The partition's abstract now obstructs its whole outline on every occupied layer, so that the top's floorplan no
   longer changes with each partition route. The views and the top rebuild once on it.
-- The top's detailed route, stopped in its fourth pass at 1,433 violations, 30% through (run T10), and
+- The top's detailed route, stopped in its fifth pass at 1,433 violations, 20% through (run T10), and
   then its ECO, GDS and full `signoff run` on the routed partition's views. The top rebuilds from its floorplan on
   the new abstract first.
 - Flat timing across both levels (top estimated from its placement, partition extracted) misses setup in func at SS
