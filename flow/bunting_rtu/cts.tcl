@@ -569,6 +569,10 @@ if {$copies} {
 # gate whose enable has less than enable_margin of setup slack here, and whose output drives a single
 # buffer, swaps places with that buffer: the gate sees its clock one buffer later and its registers
 # stay where they were. Hold is repaired afterwards.
+# The gate then drives the buffer's loads, the subtree's first level. As an ICGx3 it put the hit
+# chain's output registers 74 ps after the flops' mean at SS in T11's first tree (177 ps edge out
+# of the gate, 16 loads), beyond sign-off's port skew; as an ICGx8DC, the strongest gate, they sat
+# 13 ps after it on the same tree. A swapped gate therefore takes that size.
 set enable_margin 30.0
 set swapped 0
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
@@ -606,7 +610,13 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   [$buffer findITerm Y] connect $gated_net
   $gate_clock connect $gated_net
   $gate_output connect $buffer_net
-  puts [format "cts: %s enable %.1f ps, clocked behind %s" [get_full_name $gate] [get_property $path_end slack] [$buffer getName]]
+  set strong_name [regsub {^ICGx[0-9p]+(DC)?} [[$gate_inst getMaster] getName] ICGx8DC]
+  set strong [$db findMaster $strong_name]
+  if {$strong eq "NULL"} {
+    error "cts: no master $strong_name for [get_full_name $gate]"
+  }
+  $gate_inst swapMaster $strong
+  puts [format "cts: %s enable %.1f ps, clocked behind %s, now %s" [get_full_name $gate] [get_property $path_end slack] [$buffer getName] $strong_name]
   incr swapped
 }
 puts "cts: $swapped clock gates clocked one buffer later"
