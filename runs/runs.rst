@@ -244,6 +244,28 @@ something.
      - 0
      -
      - 10228 (tree stage)
+   * - C09
+     - partition
+     - 0a4c5ae
+     - from C08's tree stage: global route with two repair rounds, detailed route, flavour ECO, GDS and views
+       (views stage of 0ff22af); full sign-off (flow's extraction after the ECO)
+     - 12.3
+     - 0.0
+     - 4.2
+     - 0
+     - 0
+     - 7585
+   * - T11
+     - top
+     - a43e627
+     - global route on views with an 80 ps input transition limit, written from C08's final database (slack after
+       the stage's two repair rounds)
+     - -4.3
+     - -4.3
+     - 6.0
+     - 0
+     -
+     - 10710 (tree stage)
    * - V01
      - both levels
      - 005fade
@@ -321,6 +343,8 @@ Records
    C08_partition_store_gap
    T09_top_c08_views
    T10_top_routed_views
+   C09_partition_two_round_repair
+   T11_top_limited_inputs
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

@@ -1,0 +1,92 @@
+T11: top on partition views with an input transition limit
+===========================================================
+
+Flat timing of T10 with C08 missed setup by up to 184.3 ps where the top alone met it. T11 rebuilds the top from its
+floorplan on views whose data inputs carry a transition limit, with the partition's new abstract, and takes it
+through detailed routing.
+
+Cause of the flat timing miss
+-----------------------------
+
+The top was timed alone on T10's globally routed database, once with wires estimated from placement (as flat
+timing estimates the top) and once from the global routes, on the path that flat timing found worst::
+
+   placement estimate:    u_partition_5/scan_in[2] edge 784.0 ps, wire 259.7 ps, model setup 190.5 ps, slack +0.1 ps
+   global route estimate: u_partition_5/scan_in[2] edge 353.1 ps, wire 117.5 ps, model setup 190.5 ps, slack +166.0 ps
+
+The partition's timing model gave each input one setup figure, written with no input transition (a sharp edge), and
+no limit on the edge, so the top's repair never sped up the nets into the partitions. Inside the partition the first
+cell behind ``scan_in[2]`` is a hold buffer, which flat timing found 404.5 ps slow behind the 784 ps edge. On T10's
+global routes the 3,954 data inputs of the six partitions saw a median edge of 135 ps at SS, a tenth of them more than
+334 ps, and the slowest 1,066 ps (``u_partition_2/ray_data[63]``).
+
+The views stage now writes each model with setup figures at an 80 ps edge and hold figures at a sharp edge, and gives
+each data input ``max_transition : 80.0``, which the top's repair and sign-off read (0ff22af; the specification's
+timing section states the limit). T11's stages ran on views written by that stage from C08's final database (the
+C09 views, written later by the same stage from C09's database, enter at the top's ECO stage).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+     - Result
+   * - floorplan, grid
+     - 3
+     - 3 s, 61 s
+     - the new abstract (obstructions over the whole outline)
+   * - global placement
+     - 3
+     - 926 s
+     -
+   * - repair and detailed placement
+     - 3
+     - 152 s
+     - 62,851 cells, setup -6.2 ps with ideal clocks; 1,097 slew violations repaired with 1,252 buffers
+   * - clock tree
+     - 3
+     - 1,060 s
+     - 69,984 cells, setup -24.5 ps
+   * - global route
+     - 3
+     - 3,051 s
+     - no overflow, setup -4.3 ps (TNS -4.3 ps), hold +6.0 ps at FF and +12.7 ps at SS after two repair rounds
+
+Clock gates moved behind their buffer
+-------------------------------------
+
+The first tree of T11 (cts.tcl of 0ff22af) ended with setup at -65.6 ps over the hit output registers, and the
+project's clock report put 104 port registers, all of them ``hit_out_data`` registers behind the hit chain's output
+gate, 74 to 78 ps after the flops' mean of 850.5 ps at SS, beyond sign-off's 53.3 ps. The stage had moved that gate
+behind its first buffer, since its enable had 21.0 ps of setup slack, under the stage's 30 ps margin, and the gate
+then drove the buffer's 16 loads itself::
+
+   765.9 ^ clkbuf_0_u_hit_chain.u_output.data_clock/Y (BUFx16f_ASAP7_75t_L)
+    95.0  860.9 ^ u_hit_chain.u_output.u_gate.u_icg/GCLK (ICGx3_ASAP7_75t_R)      16 loads, 33.6 fF, edge 177.4 ps
+    63.6  924.5 ^ clkbuf_4_10_0_u_hit_chain.u_output.data_clock/Y (BUFx12_ASAP7_75t_L)
+          924.8 ^ hit_out_data[78]$_DFF_P_/CLK
+
+Resized on that tree, the gate put ``hit_out_data[78]`` at 904.8 ps as an ICGx4, 894.2 ps as an ICGx5 and 863.4 ps
+as an ICGx8DC (edge 71.3 ps). The stage now gives every gate that it moves the ICGx8DC size (a43e627); 14 gates were
+moved. On the rebuilt tree the clock report puts the port registers between 776.5 and 880.1 ps at SS around a mean of
+846.5 ps, and the latest is 33.6 ps after the mean. One register, ``pipe0_req_data[72]``, stays 70.0 ps ahead of it,
+on a two-level subtree of pipe 0's output head gate; on the first tree it was the only port register more than
+53.3 ps ahead of the mean. The tree stage's setup after
+repair went from -65.6 ps (TNS -827.5 ps) to -24.5 ps (TNS -153.8 ps).
+
+Global route
+------------
+
+The stage's own lines::
+
+   route: global route, setup slow WNS -79.4 ps TNS -27447.0 ps, hold fast WNS -22.7 ps TNS -250.8 ps, hold slow WNS 1.0 ps
+   route: after repair round 1, setup slow WNS -16.4 ps TNS -96.4 ps, hold fast WNS -1.2 ps TNS -6.2 ps, hold slow WNS 12.7 ps
+   route: after repair round 2, setup slow WNS -4.3 ps TNS -4.3 ps, hold fast WNS 6.0 ps TNS 0.0 ps, hold slow WNS 12.7 ps
+
+T10 on the views without the limit ended at +5.0 ps; T11 ends 4.3 ps short on one endpoint, with setup figures into
+the partitions taken at an 80 ps edge. Global placement and the repair rounds run mostly on one thread, and at 3
+threads the stage took 51 min (T10: 21 min at 11 threads).
