@@ -84,3 +84,17 @@ Sign-off
 Every check passed. Slack failed only on its pending row, which this run answered: setup is met by +8.1 ps and hold by
 +4.2 ps over every mode and corner (``setup_slack_ns=0.008138 hold_slack_ns=0.004241``), where C08 missed hold by
 6.7 ps at SS. The row was removed from ``signoff/pending``.
+
+With the row removed, a second full run, ``signoff run -j 2 --record signoff/traversal_partition.toml``, took 72 min
+beside the top's detailed route and gave the verdict::
+
+   PASS  slack        42 of 42 items passed, 1141 s
+   PASS  drc          3 of 3 items passed, 4042 s
+   PASS  mutants      2 of 2 items passed, 4316 s
+   SIGNOFF PASS traversal_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures went to ``runs/signoff.csv``: setup 8.1 ps, hold 4.2 ps, cell area 7,584.5 um2, 24.2 mW.
+
+The project's scan shift simulation on C09's final netlist::
+
+   scan_shift: PASS 4 chains of traversal_partition, 11064 flops shifted

@@ -8,16 +8,16 @@ traversal_partition,bench_partial_visits_per_kcycle_start_ns,1847
 traversal_partition,bench_visits_per_kcycle,2998
 traversal_partition,bench_visits_per_kcycle_end_ns,17765
 traversal_partition,bench_visits_per_kcycle_start_ns,2187
-traversal_partition,cell_area_um2,7653.01
+traversal_partition,cell_area_um2,7584.49
 traversal_partition,core_area_um2,22505.7
 traversal_partition,die_area_um2,23171.7
 traversal_partition,excepted_endpoints,8
 traversal_partition,exceptions,6
-traversal_partition,hold_slack_ns,0.003165
+traversal_partition,hold_slack_ns,0.004241
 traversal_partition,max_delays_ns,1.06667
 traversal_partition,period_ns,1.06667
-traversal_partition,power_mw,24.2102
-traversal_partition,setup_slack_ns,0.008622
+traversal_partition,power_mw,24.2092
+traversal_partition,setup_slack_ns,0.008138
 traversal_partition,synth_cells,37526
 traversal_partition,timed_endpoints,47072
-traversal_partition,wire_length_um,526243
+traversal_partition,wire_length_um,528796

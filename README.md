@@ -18,43 +18,42 @@ The design is not signed off. The RTL is frozen at commit 005fade: later RTL cha
 review or a failing test, given in their commit. The partition's outline is frozen at a core of 122.58 x 183.60 um, set
 so that cells, taps and macros fill 54% of it within one point once the clock tree and repair have added their cells.
 
-The partition of run C08 is routed clean, through its ECO, to GDS and hand-off views. With the two ray stores two
-rows apart, detailed routing took 1 h 37 min at 12 threads and left no violation (C05 and C07 kept one M4 spacing
-marker where the stores abutted). The ECO stage swaps cells between their LVT, RVT and SLVT twins on the extracted
-wires, which changes no wire (run E01 gives the method): it took setup at SS from -55.0 ps to +12.2 ps. Its full
-`signoff run` passes routing, clocks, drc, lvs, gate-level simulation, equivalence, power, IR and the rest, and
-meets setup by +6.2 ps over every mode and corner. It misses hold by 6.7 ps at SS on four input paths into the ray
-and transform response links' edge registers, which stands in `signoff/pending`. The global route stage's hold
-repair had read those paths before setup repair's changes were routed again, and the stage now repairs in two
-rounds, the second on the new routes.
+The partition is signed off: on run C09, routed clean through its ECO to GDS and hand-off views, the full `signoff run`
+ends in SIGNOFF PASS, with routing, clocks, drc, lvs, gate-level simulation, equivalence, power, IR and the rest
+passed. Setup is met by +8.1 ps and hold by +4.2 ps over every mode and corner. C09 reran C08's partition from its clock tree stage with the
+global route stage's two repair rounds (the second on the new routes), which cleared C08's 6.7 ps hold miss; detailed
+routing took 1 h 37 min at 12 threads and left no violation. The ECO stage swaps cells between their LVT, RVT and
+SLVT twins on the extracted wires, which changes no wire (run E01 gives the method): it took setup at SS from
+-36.5 ps to +12.3 ps.
 
-The top was rebuilt on the routed partition's views (run T10). It routes globally with no overflow and meets setup
-and hold on its global routes. The rails' V1 arrays now have a 0.54 um cut pitch, which cut the router's V1 region
-query to a ninth and its pin access to half, and the detailed route now fits in 48 GB of memory (28.9 GB at its peak
-at 11 threads). It left 46,345, 14,763, 13,389 and 1,708 violations after its first four passes (29, 37, 29 and 19
-minutes), and was stopped in its fifth pass, which stood at 1,433 at 20%. The top's GDS and its full `signoff run` are open. The table gives
-each target against its latest measured figure.
+The partition's timing views now carry an 80 ps transition limit on each data input, with setup figures taken at an
+80 ps edge (the specification's timing section). Without it, the top drove the partitions' inputs with a median edge
+of 135 ps on its global routes (784 ps at one scan input), which the model's figures did not see and flat timing did.
+
+The top was rebuilt on those views and on the partition's abstract over its whole outline (run T11). It routes
+globally with no overflow, with setup 4.3 ps short on one endpoint and hold met at both corners. Its detailed route,
+ECO, GDS and full `signoff run` are open. The table gives each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a) |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +6.2 ps at sign-off; flow's extraction -55.0 ps before the ECO and +12.2 ps after it; top after global route repair on the routed partition's views +5.0 ps | C08 (6bfd118), T10 (6bfd118) |
-| Hold at SS and FF, 8 ps | slack not negative | partition routed: -6.7 ps at SS at sign-off, on 4 input paths (pending); flow's extraction -6.4 ps at FF and -6.1 ps at SS after the ECO; top after global route repair +6.1 ps at FF and +8.2 ps at SS | C08 (6bfd118), T10 (6bfd118) |
-| Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 44,935 routed | C08 (6bfd118) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top after global route repair on views with the input transition limit -4.3 ps on one endpoint | C09 (0a4c5ae), T11 (a43e627) |
+| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top after global route repair +6.0 ps at FF and +12.7 ps at SS | C09 (0a4c5ae), T11 (a43e627) |
+| Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,004 routed | C09 (0a4c5ae) |
 | Top cells | about 17,000 | 47,713 after synthesis, 64,443 after global route repair | S01 (a4d6d98), T08 (1a2f7c5) |
-| Partition utilization | 54% within one point | 54.16% on the final database (clock report) | C08 (6bfd118) |
-| SLVT share | at most 32% at each level | partition 3.99% routed, after the ECO; top 1.05% after global route | C08 (6bfd118), T08 (1a2f7c5) |
+| Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C09 (0a4c5ae) |
+| SLVT share | at most 32% at each level | partition 3.9% routed, after the ECO (flow's report); top 1.0% after the tree | C09 (0a4c5ae), T11 (a43e627) |
 | Idle power | at most 15% of full load | 6.1% (5.488 of 89.320 mW); partition routed with extracted wires, top after global route with parasitics from placement | C08 (6bfd118), T10 (6bfd118) |
 | Partial-load power | at most 60% of full load | 45.9% (41.041 mW), same netlists | C08 (6bfd118), T10 (6bfd118) |
 | Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition routed VDD 0.64%, VSS 0.59%; top VDD 1.41%, VSS 1.72% (placed grid with the 0.54 um V1 pitch); both added VDD 0.88%, VSS 1.36% ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | C08 (6bfd118), T10 (6bfd118) |
-| Global route of the top | no overflow | 0 after the tree, in 2 extra rounds, on the routed partition's views | T10 (6bfd118) |
-| Detailed route of the partition | no violation | 0 after 1 h 37 min at 12 threads, and sign-off's routing check passes | C08 (6bfd118) |
+| Global route of the top | no overflow | 0 after the tree and after both repair rounds, on the routed partition's views with the input transition limit | T11 (a43e627) |
+| Detailed route of the partition | no violation | 0 after 1 h 37 min at 12 threads, and sign-off's routing check passes | C09 (0a4c5ae) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | V01 (732b45a) |
-| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C08); all 29 on the top's placed netlist | C08 (6bfd118), V02 (e7f8660) |
-| Sign-off | SIGNOFF PASS at both levels | partition: full run passes 27 checks, routing and clocks among them, and misses slack on hold (pending); top: lock, design, bench, coverage and mutants pass, and its full run waits on its detailed route | C08 (6bfd118), V02 (bca7008) |
+| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C09); all 29 on the top's placed netlist | C09 (0a4c5ae), V02 (e7f8660) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks passed); top: lock, design, bench, coverage and mutants pass, and its full run waits on its detailed route | C09 (0a4c5ae), V02 (bca7008) |
 
 Run C08 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) with the partition flow of 6bfd118; the
 two-round global route repair and the abstract over the whole outline came after it. Every top figure rests on the
@@ -111,11 +110,6 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The partition's hold on four input paths into the ray and transform response links (-6.7 ps at SS at sign-off,
-  run C08). The global route stage now repairs in two rounds and met hold on a copy of C08's tree stage, and the
-  partition reruns from that stage (about 2 h 10 min at 12 threads to its views) to confirm it at sign-off.
-- The partition's abstract now obstructs its whole outline on every occupied layer, so that the top's floorplan no
-  longer changes with each partition route. The views and the top rebuild once on it.
 - The top's detailed route, stopped in its fifth pass at 1,433 violations, 20% through (run T10), and
   then its ECO, GDS and full `signoff run` on the routed partition's views. The top rebuilds from its floorplan on
   the new abstract first.
