@@ -8,7 +8,7 @@ each with four SRAM macros, around a top-level spine.
 
 ![Traversal partition after detailed routing](runs/pictures/partition_route.png)
 
-The picture shows the partition of run C08 after detailed routing and its ECO: the two ray stores on the west edge,
+The picture shows the partition of run C09 after detailed routing and its ECO: the two ray stores on the west edge,
 the stack banks on the north and south edges, the pins on the east edge that faces the spine, and the rows kept free
 beside the south-half pins.
 
