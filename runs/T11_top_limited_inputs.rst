@@ -90,3 +90,52 @@ The stage's own lines::
 T10 on the views without the limit ended at +5.0 ps; T11 ends 4.3 ps short on one endpoint, with setup figures into
 the partitions taken at an 80 ps edge. Global placement and the repair rounds run mostly on one thread, and at 3
 threads the stage took 51 min (T10: 21 min at 11 threads).
+
+Detailed route
+--------------
+
+The route stage ran at 14 threads from 19:32 with a peak of 30.8 GB. Its passes left 48,795, 15,892, 15,087, 3,410,
+2,126, 2,006, 1,901, 1,876, 1,808, 1,732, 1,367, 1,255 and 1,183 violations (22, 30, 18 and 13 minutes for the
+first four, then 5 to 13 minutes each). It was stopped in its fourteenth pass, at 22:19, since the passes took
+about 5% off each and ran on two or three cores, so the top's ECO, final database, GDS, views and sign-off did not
+run.
+
+The router's report after the eleventh pass (``-drc_report_iter_step 10``) places 1,330 of its 1,367 markers in one
+spot on the south edge, x 176 to 186 um and y 0 to 8 um, on M2 to M5 (end-of-line keep-outs 589, shorts 395). The
+clock pin stands there (x 184.32 um), among the ``ray_in_data`` pins, and the placed database holds 1,210 cells in
+the 14 x 10 um box around it: 784 BUFx2 hold buffers, 143 BUFx4 input buffers and 104 flops.
+
+Those hold buffers sit on the ray inputs. At FF, on the global route database, the port reference register
+(``u_result_return.entry_data[1591]``) takes its clock at 471.8 ps and the ray input registers at about 530 ps, so an
+input with no outside delay misses hold by some 58 ps, and repair put six BUFx2 on each bit::
+
+   471.8  471.8   clock network delay (propagated)
+     0.0  471.8 v input external delay
+     2.5  474.3 v ray_in_data[148] (in)
+    12.7  487.0 v hold52269/Y (BUFx2_ASAP7_75t_R)
+   ...     (five more BUFx2 and the input buffer)
+     0.3  569.8 v u_ray_dispatch.u_skid.entry_data[148]$_DFF_P_/D
+   530.1  530.1   clock network delay (propagated)
+          26.1    slack (MET)
+
+The tree stage takes the reference register nearest the mean arrival before it moves 14 clock gates behind their
+first buffers and repairs hold, and the flow's report after the stage finds that register 55.1 ps from the mean
+(the first tree of T11: 51.4 ps). The reference register sits behind a result return queue entry's gate, and entries
+of that queue are among the gates that the stage moved. The next run takes the reference once the gates have moved,
+which should leave the ray inputs near zero hold and take the hold buffers out of the pin field.
+
+Flat timing on the global routes
+--------------------------------
+
+``make FLAT_MODES=func flat-timing`` on T11's global route database (parasitics estimated from its placement, as
+for T10) and C09's views (extracted)::
+
+   flat_timing: FAIL  setup misses by -107.7 ps at SS
+       -107.7 ps  top to u_partition_2   scan_in[8] -> u_partition_2/node_req_data[24]$_DFF_P_/SI
+   flat_timing: FAIL  hold misses by -6.5 ps at SS
+         -6.5 ps  top to u_partition_3   tlas_root[18]$_DFF_P_/QN -> u_partition_3/tlas_root_registered[18]$_DFF_P_/D
+
+T10 with C08 gave -184.3 ps on the same kind of path. The scan inputs still cross the die from the south edge, and
+the placement estimate puts each net on the kit's average layer, where the flow's global routes put the long ones on
+M7; the figure on extracted wires waits on the top's detailed route. The hold miss at SS lies inside partition 3's
+first register behind its input, where the partition alone met hold with 4.2 ps to spare.
