@@ -259,7 +259,8 @@ something.
      - top
      - a43e627
      - global route on views with an 80 ps input transition limit, written from C08's final database (slack after
-       the stage's two repair rounds)
+       the stage's two repair rounds); detailed route stopped in its fourteenth pass at 1,183 violations, nearly all
+       in one spot at the south edge
      - -4.3
      - -4.3
      - 6.0

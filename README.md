@@ -31,8 +31,11 @@ The partition's timing views now carry an 80 ps transition limit on each data in
 of 135 ps on its global routes (784 ps at one scan input), which the model's figures did not see and flat timing did.
 
 The top was rebuilt on those views and on the partition's abstract over its whole outline (run T11). It routes
-globally with no overflow, with setup 4.3 ps short on one endpoint and hold met at both corners. Its detailed route,
-ECO, GDS and full `signoff run` are open. The table gives each target against its latest measured figure.
+globally with no overflow, with setup 4.3 ps short on one endpoint and hold met at both corners. Its detailed route
+was stopped in its fourteenth pass at 1,183 violations, nearly all in one 10 x 8 um spot at the south edge, where
+784 hold buffers on the ray inputs crowd around the clock pin: the tree stage takes its port reference register
+before it moves clock gates, and that register ended 55 ps from the mean. The top's ECO, GDS and full `signoff run`
+are open. The table gives each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -110,13 +113,17 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The top's detailed route, stopped in its fifth pass at 1,433 violations, 20% through (run T10), and
-  then its ECO, GDS and full `signoff run` on the routed partition's views. The top rebuilds from its floorplan on
-  the new abstract first.
-- Flat timing across both levels (top estimated from its placement, partition extracted) misses setup in func at SS
-  by 184.3 ps on scan inputs that pass straight to the partitions' chains, and by up to 93.7 ps on the transform
-  response bus into partition 5, and hold at FF by 0.6 ps. The top's own timing on the partition's model met setup
-  on its global routes, so the two analyses differ, and the cause was not traced.
-- The project's clock report puts the partition's `busy` register 69.5 ps after the flops' mean at SS, while
-  sign-off's port skew check passes. The difference between the two measures was not traced.
+- The top's detailed route (run T11), stopped in its fourteenth pass at 1,183 violations in one spot at the south
+  edge, where the ray inputs carry six hold buffers each: the tree stage must take its port reference register after
+  it has moved clock gates, and the top rebuilds from its tree stage. Then the top's ECO, GDS, views and full
+  `signoff run`.
+- The top's tree stage leaves one port register, `pipe0_req_data[72]`, 70.0 ps ahead of the flops' mean at SS in
+  the project's clock report on T11's tree (placement estimates), beyond sign-off's 53.3 ps; the latest lies 33.6 ps
+  after the mean, and the other early ones were not counted on this tree.
+- Flat timing on T11's global route database (placement estimates) and C09's routed partition misses setup in func
+  at SS by 107.7 ps on scan inputs into partition 2 and hold at SS by 6.5 ps into partition 3 (T10 with C08:
+  -184.3 ps, part of it from the partition model's missing input transition limit, now fixed). Its figure on extracted
+  top wires waits on the top's detailed route.
+- The project's clock report puts the partition's `busy` register 69.5 ps after the flops' mean at SS (run C08),
+  while sign-off's port skew check passes. The difference between the two measures was not traced.
 - The top's scan shift simulation waits on the top's final database.
