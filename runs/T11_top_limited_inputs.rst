@@ -55,6 +55,10 @@ Stages
      - 3
      - 3,051 s
      - no overflow, setup -4.3 ps (TNS -4.3 ps), hold +6.0 ps at FF and +12.7 ps at SS after two repair rounds
+   * - detailed route
+     - 14
+     - stopped after 2 h 47 min
+     - 1,183 violations after 13 passes, 30.8 GB peak
 
 Clock gates moved behind their buffer
 -------------------------------------
