@@ -122,11 +122,17 @@ input with no outside delay misses hold by some 58 ps, and repair put six BUFx2 
    530.1  530.1   clock network delay (propagated)
           26.1    slack (MET)
 
-The tree stage takes the reference register nearest the mean arrival before it moves 14 clock gates behind their
-first buffers and repairs hold, and the flow's report after the stage finds that register 55.1 ps from the mean
-(the first tree of T11: 51.4 ps). The reference register sits behind a result return queue entry's gate, and entries
-of that queue are among the gates that the stage moved. The next run takes the reference once the gates have moved,
-which should leave the ray inputs near zero hold and take the hold buffers out of the pin field.
+The tree stage takes the reference register nearest the mean arrival, by the sign-off library's own measure, and the
+flow's report after the stage finds that register 55.1 ps from the mean, and the nearest register of all 54.1 ps from
+it (the first tree of T11: 51.4 ps)::
+
+   report: port reference u_result_return.entry_data[1591]$_DFF_P_/CLK, 55.1 ps from the slow mean of 792.7 ps, nearest now u_result_return.entry_data[1633]$_DFF_P_/CLK (54.1 ps)
+
+By that measure the registers' arrivals part into two groups with the mean in the gap between them, so any reference
+lies about 54 ps from the mean; the reference stands in the earlier group and the ray input registers in the later
+one. Which registers form the earlier group, and why the tree parts them, was not traced; the project's clock report,
+which takes each flop's late arrival, finds no flop earlier than 776.5 ps at SS on this tree. Choosing the reference
+again would not help while the gap stands.
 
 Flat timing on the global routes
 --------------------------------
