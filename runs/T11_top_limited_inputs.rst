@@ -122,17 +122,16 @@ input with no outside delay misses hold by some 58 ps, and repair put six BUFx2 
    530.1  530.1   clock network delay (propagated)
           26.1    slack (MET)
 
-The tree stage takes the reference register nearest the mean arrival, by the sign-off library's own measure, and the
-flow's report after the stage finds that register 55.1 ps from the mean, and the nearest register of all 54.1 ps from
-it (the first tree of T11: 51.4 ps)::
+The flow's report after the tree stage reads::
 
    report: port reference u_result_return.entry_data[1591]$_DFF_P_/CLK, 55.1 ps from the slow mean of 792.7 ps, nearest now u_result_return.entry_data[1633]$_DFF_P_/CLK (54.1 ps)
 
-By that measure the registers' arrivals part into two groups with the mean in the gap between them, so any reference
-lies about 54 ps from the mean; the reference stands in the earlier group and the ray input registers in the later
-one. Which registers form the earlier group, and why the tree parts them, was not traced; the project's clock report,
-which takes each flop's late arrival, finds no flop earlier than 776.5 ps at SS on this tree. Choosing the reference
-again would not help while the gap stands.
+That line sets each register's late arrival (with the 5% derate) against the sign-off library's mean, which lies
+midway between early and late, so its 55.1 and 54.1 ps come mostly from the derate and do not show a gap. Measured
+the sign-off library's way at SS alone, the tree stage's registers form one group between 740 and 840 ps around a
+mean of 792.6 ps. At FF, the reference register takes its clock at 471.8 ps and the ray input registers at about
+530 ps, which is the hold that repair bought with buffers. Why the ray input registers sit that far after the
+reference at FF, while within the port skew limit at SS, was not traced.
 
 Flat timing on the global routes
 --------------------------------

@@ -33,9 +33,8 @@ of 135 ps on its global routes (784 ps at one scan input), which the model's fig
 The top was rebuilt on those views and on the partition's abstract over its whole outline (run T11). It routes
 globally with no overflow, with setup 4.3 ps short on one endpoint and hold met at both corners. Its detailed route
 was stopped in its fourteenth pass at 1,183 violations, nearly all in one 10 x 8 um spot at the south edge, where
-784 hold buffers on the ray inputs crowd around the clock pin: the port reference register lies 55 ps from the
-mean arrival, with no register nearer (the arrivals part into two groups around the mean), 58 ps ahead of the ray
-input registers at FF. The top's ECO, GDS and full `signoff run`
+784 hold buffers on the ray inputs crowd around the clock pin: at FF the port reference register takes its clock
+58 ps ahead of the ray input registers. The top's ECO, GDS and full `signoff run`
 are open. The table gives each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
@@ -115,9 +114,9 @@ Each stage saves its database and reruns only when the content of its inputs cha
 ## Open items
 
 - The top's detailed route (run T11), stopped in its fourteenth pass at 1,183 violations in one spot at the south
-  edge, where the ray inputs carry six hold buffers each, since the port reference register lies 58 ps ahead of
-  them at FF. The tree parts the registers' arrivals into two groups around the mean, so no register lies near it;
-  the cause is not traced. Then the top's ECO, GDS, views and full `signoff run`.
+  edge, where the ray inputs carry six hold buffers each, since the port reference register takes its clock 58 ps
+  ahead of them at FF; why, while they lie within the port skew limit at SS, was not traced. Then the top's ECO,
+  GDS, views and full `signoff run`.
 - The top's tree stage leaves one port register, `pipe0_req_data[72]`, 70.0 ps ahead of the flops' mean at SS in
   the project's clock report on T11's tree (placement estimates), beyond sign-off's 53.3 ps; the latest lies 33.6 ps
   after the mean, and the other early ones were not counted on this tree.
