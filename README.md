@@ -58,9 +58,9 @@ are open. The table gives each target against its latest measured figure.
 | Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C09); all 29 on the top's placed netlist | C09 (0a4c5ae), V02 (e7f8660) |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks passed); top: lock, design, bench, coverage and mutants pass, and its full run waits on its detailed route | C09 (0a4c5ae), V02 (bca7008) |
 
-Run C08 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) with the partition flow of 6bfd118; the
-two-round global route repair and the abstract over the whole outline came after it. Every top figure rests on the
-global routes of run T08 or T10, not on a routed top. The runs table is [runs/runs.rst](runs/runs.rst), and each run that
+Run C09 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) from C08's tree stage with the flow of
+0a4c5ae, and its views were written by the views stage of 0ff22af. Every top figure rests on the global routes of run
+T08, T10 or T11, not on a routed top; the power and IR figures still come from C08 and T10. The runs table is [runs/runs.rst](runs/runs.rst), and each run that
 decided something has a record there.
 
 ## Repository
