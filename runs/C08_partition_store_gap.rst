@@ -141,6 +141,17 @@ The clock report measures the port registers against the mean of all flops (294.
 which is clocked ahead of the root gate, 69.5 ps after it. Sign-off's port skew check passes, so the two measures
 differ on this register. The report's figure is listed here as found and was not traced further.
 
+Traced after C09: the report extracted the routed wires but never read them into the timer, so it timed the tree
+with pin loads only (46,304 drivers unannotated on C09). The report now reads its extraction back from a SPEF and
+fails where a driver with loads has no parasitics. Rerun on C09's final database at SS::
+
+   clock_report: every driver with loads annotated (774 without loads)
+   clock_report:   port registers     2026 pins, insertion mean 384.6 ps, earliest 352.4, latest 412.3, spread 59.9 ps, farthest 49.6 ps from the mean (node_req_data[53]$_DFF_P_/CLK)
+
+``busy`` now lies 3.2 ps ahead of the flops' mean of 402.0 ps, and the farthest port register is the one that
+sign-off names (45.6 ps on its midway arrivals). Given a SPEF with every tenth net left out, the report stops with
+``clock_report: FAIL  4553 drivers with loads but without parasitics``.
+
 Cause of the hold miss and the fix
 ----------------------------------
 

@@ -84,8 +84,15 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "read from $::env(CLOCK_SPEF)"
   read_spef $::env(CLOCK_SPEF)
 } elseif {$routed} {
+  # Read the extraction back from a SPEF
+  # extract_parasitics alone leaves every driver unannotated in this session, so the tree was timed
+  # with pin loads only.
   set parasitics "extracted from the routed wires"
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   set parasitics "estimated from placement"
   source $platform_dir/setRC.tcl
@@ -93,6 +100,47 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 puts "clock_report: parasitics $parasitics"
+
+# Check that the wires reach the timer
+if {$parasitics ne "estimated from placement"} {
+  # Drivers of nets without loads, such as unused SRAM outputs and unread inputs, have no wires to annotate.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> unannotated listing]} {
+    puts "clock_report: FAIL  no parasitic annotation report"
+    exit 1
+  }
+  set loaded 0
+  foreach name [split [string trim $listing] \n] {
+    set name [string trim $name]
+    set slash [string last / $name]
+    set term [$block findBTerm [string map {\\ {}} $name]]
+    if {$term eq "NULL" && $slash > 0} {
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst ne "NULL"} {
+        set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      }
+    }
+    if {$term eq "NULL"} {
+      puts "clock_report: FAIL  unannotated driver $name not found in the database"
+      exit 1
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr loaded
+    }
+  }
+  if {$loaded > 0} {
+    puts "clock_report: FAIL  $loaded drivers with loads but without parasitics"
+    exit 1
+  }
+  puts "clock_report: every driver with loads annotated ($unannotated without loads)"
+}
 
 # Read the functional constraints with propagated clocks
 set ::clock_tree_built 1

@@ -124,6 +124,4 @@ Each stage saves its database and reruns only when the content of its inputs cha
   at SS by 107.7 ps on scan inputs into partition 2 and hold at SS by 6.5 ps into partition 3 (T10 with C08:
   -184.3 ps, part of it from the partition model's missing input transition limit, now fixed). Its figure on extracted
   top wires waits on the top's detailed route.
-- The project's clock report puts the partition's `busy` register 69.5 ps after the flops' mean at SS (run C08),
-  while sign-off's port skew check passes. The difference between the two measures was not traced.
 - The top's scan shift simulation waits on the top's final database.
