@@ -430,6 +430,51 @@ set scan_by_clock_leaf 1
 source flow/lib/scan_stitch.tcl
 global_connect
 
+# Delay port registers far ahead of the mean
+# Sign-off holds every register on a port path within 5% of the period of the mean arrival, at every
+# corner. On T11's global routes one pipe 0 output register sat 73.4 ps ahead of the mean at the slow
+# corner (44.2 at the fast one), the only one beyond 53.3 ps; the next sat 43.7 ps ahead, and the
+# latest 35.9 ps behind. Each port register more than port_early_limit ahead of the top flops' slow
+# mean gets buffers in front of its clock pin, one for each port_delay_step beyond that limit.
+set port_early_limit 35.0
+set port_delay_step 25.0
+set port_delay_buffer BUFx2_ASAP7_75t_$primary_tag
+estimate_parasitics -placement
+set mean [mean_arrival $top_flops]
+set delayed {}
+foreach pin [lsort -unique $port_registers] {
+  set ahead [expr {$mean - [get_property $pin arrival_max_rise]}]
+  if {$ahead <= $port_early_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set count [expr {int(ceil(($ahead - $port_early_limit) / $port_delay_step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set name port_clock_delay_[llength $delayed]_$index
+    set buffer [odb::dbInst_create $block [$db findMaster $port_delay_buffer] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set above [$iterm getNet]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $net
+  }
+  lappend delayed [list [get_full_name $pin] $ahead $count]
+}
+estimate_parasitics -placement
+set mean [mean_arrival $top_flops]
+foreach entry $delayed {
+  lassign $entry name ahead count
+  puts [format "cts: %s %.1f ps ahead of the top flops' slow mean, %d buffers in front of it, now %.1f ps ahead" \
+    $name $ahead $count [expr {$mean - [get_property [get_pins $name] arrival_max_rise]}]]
+}
+puts "cts: [llength $delayed] port registers delayed"
+
 # Take the port budgets from the built tree
 # The constraints count port delays from the register nearest the mean arrival, chosen with the
 # wires estimated and kept in the database for every later session.
@@ -622,8 +667,19 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
 puts "cts: $swapped clock gates clocked one buffer later"
 estimate_parasitics -placement
 
-# Repair hold
+# Repair hold, with delay cells
+# The port budgets count from one reference register, and 5% OCV on about 500 ps of insertion at the
+# fast corner leaves some 50 ps between its early arrival and a port register's late one, with no
+# common path to credit. Every data input therefore needs hold delay. On T11's tree the 258 ray inputs,
+# whose pins lie within 19 um of the south edge, took 1,120 BUFx2 hold buffers in a 30 x 12 um box
+# at the pins, where the detailed route stalled at 1,183 violations. An HB4xp67 gives about 34 ps at
+# the fast corner for 0.10 um2, a BUFx2 13 ps for 0.073. Freed for this repair alone (the platform
+# bars every *xp* cell), on T11's tree they replaced 1,807 hold buffers around the ray pins by 835 in
+# all, with hold met at the 6 ps margin.
+set hold_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $clock_hold_margin -setup_margin $clock_setup_margin
+set_dont_use $hold_delay_cells
 
 # Legalize
 detailed_placement

@@ -85,10 +85,14 @@ slack_summary "global route"
 # crossbar's pipe 0 output head gate went from 46.7 to -27.2 ps (T07). One round met setup on the
 # estimates of the nets that it changed, and read -30.0 ps once they were routed and its cells
 # legalized (T08), so a second, much smaller round follows on the new routes.
+# Hold repair takes the delay cells that the tree stage frees for it.
+set hold_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_design
 foreach round {1 2} {
   repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100
+  unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $clock_hold_margin -setup_margin $clock_setup_margin
+  set_dont_use $hold_delay_cells
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/8_congestion_repair_$round.rpt
