@@ -155,7 +155,7 @@ grt: $(BUILD)/8_grt.odb
 
 # 8 Detailed routing
 $(BUILD)/8_route.hash: FORCE $(BUILD)/8_grt.odb
-	$(call hash,$(BUILD)/8_grt.odb $(COMMON) $(LIB)/route.tcl)
+	$(call hash,$(BUILD)/8_grt.odb $(COMMON) $(LIB)/route.tcl $(ROUTE_INPUTS))
 
 $(BUILD)/8_route.odb: $(BUILD)/8_route.hash
 	$(call run,8_route,$(OPENROAD) $(LIB)/route.tcl)

@@ -1,0 +1,70 @@
+# Top route repair
+
+source flow/lib/load.tcl
+
+# Open the routed design
+lappend vt_list SLVT
+lappend vt_tags SL
+set ::clock_tree_built 1
+load_stage $build_dir/8_route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Collect the nets that the router's markers name
+# Power nets keep their straps, and a marker between a net and the keep-out's obstruction names
+# only the net.
+proc marked_nets {file} {
+  global block
+  if {![file exists $file]} {
+    error "route_fix: no routing report $file"
+  }
+  set handle [open $file]
+  set markers 0
+  set nets {}
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[string match "srcs:*" $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "route_fix: net $name of the report is not in the database"
+        }
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $handle
+  return [list $markers $nets]
+}
+
+lassign [marked_nets $build_dir/reports/8_route_drc.rpt] markers nets
+puts "route_fix: $markers violations in the routed design, on [dict size $nets] signal nets"
+if {$markers == 0} {
+  puts "route_fix: nothing to mend"
+  return
+}
+
+# Take up the marked nets and route them again
+# The router keeps the other nets' wires and its global route guides, so only these nets move.
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route -output_drc $build_dir/reports/8_route_fix_drc.rpt -verbose 1
+lassign [marked_nets $build_dir/reports/8_route_fix_drc.rpt] after -
+puts "route_fix: $after violations after routing the [dict size $nets] nets again"
+
+# Check antennas on the routed wires
+check_antennas -report_file $build_dir/reports/8_antennas.txt
+global_connect
+
+write_db $build_dir/8_route.odb
