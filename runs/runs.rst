@@ -267,6 +267,18 @@ something.
      - 0
      -
      - 10710 (tree stage)
+   * - T12
+     - top
+     - eb773ea
+     - T11 from its tree stage with HB delay cells for hold repair and delayed early port registers, on C09's
+       views: global route (slack after the stage's two repair rounds); detailed route at 10 violations at the
+       keep-out's corner after 43 passes, still running
+     - 4.0
+     - 0.0
+     - 5.9
+     - 0
+     - 10 (pass 43)
+     - 10598 (tree stage)
    * - V01
      - both levels
      - 005fade
@@ -346,6 +358,7 @@ Records
    T10_top_routed_views
    C09_partition_two_round_repair
    T11_top_limited_inputs
+   T12_top_hold_delay_cells
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

@@ -30,27 +30,30 @@ The partition's timing views now carry an 80 ps transition limit on each data in
 80 ps edge (the specification's timing section). Without it, the top drove the partitions' inputs with a median edge
 of 135 ps on its global routes (784 ps at one scan input), which the model's figures did not see and flat timing did.
 
-The top was rebuilt on those views and on the partition's abstract over its whole outline (run T11). It routes
-globally with no overflow, with setup 4.3 ps short on one endpoint and hold met at both corners. Its detailed route
-was stopped in its fourteenth pass at 1,183 violations, nearly all in one 10 x 8 um spot at the south edge, where
-784 hold buffers on the ray inputs crowd around the clock pin: at FF the port reference register takes its clock
-58 ps ahead of the ray input registers. The top's ECO, GDS and full `signoff run`
-are open. The table gives each target against its latest measured figure.
+The top was rebuilt on those views and on the partition's abstract over its whole outline (run T11), and again
+from its tree stage with HB delay cells for hold repair and clock delay buffers on its earliest port registers
+(run T12). Every data input needs hold delay at FF, since port budgets count from one reference register's early
+clock and 5% OCV leaves some 50 ps against a register's late clock; with BUFx2 cells that crowded T11's ray input
+pins and stalled its detailed route at 1,183 violations. T12 needs half the hold cells, routes globally with no
+overflow, setup +4.0 ps and hold +5.9 ps at FF, and its detailed route came down to 10 violations, all at the
+keep-out's north-east corner, where it held for twenty passes and was still running when this was written. The
+top's route stage now stops the router at its thirtieth pass and routes the marked nets again. The top's ECO, GDS
+and full `signoff run` are open. The table gives each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a) |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top after global route repair on views with the input transition limit -4.3 ps on one endpoint | C09 (0a4c5ae), T11 (a43e627) |
-| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top after global route repair +6.0 ps at FF and +12.7 ps at SS | C09 (0a4c5ae), T11 (a43e627) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top after global route repair on C09's views +4.0 ps | C09 (0a4c5ae), T12 (eb773ea) |
+| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top after global route repair +5.9 ps at FF and +16.4 ps at SS | C09 (0a4c5ae), T12 (eb773ea) |
 | Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,004 routed | C09 (0a4c5ae) |
-| Top cells | about 17,000 | 47,713 after synthesis, 64,443 after global route repair | S01 (a4d6d98), T08 (1a2f7c5) |
+| Top cells | about 17,000 | 47,713 after synthesis, 68,246 after global route repair (taps left out) | S01 (a4d6d98), T12 (eb773ea) |
 | Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C09 (0a4c5ae) |
-| SLVT share | at most 32% at each level | partition 3.9% routed, after the ECO (flow's report); top 1.0% after the tree | C09 (0a4c5ae), T11 (a43e627) |
+| SLVT share | at most 32% at each level | partition 3.9% routed, after the ECO (flow's report); top 1.0% after the tree | C09 (0a4c5ae), T12 (eb773ea) |
 | Idle power | at most 15% of full load | 6.1% (5.488 of 89.320 mW); partition routed with extracted wires, top after global route with parasitics from placement | C08 (6bfd118), T10 (6bfd118) |
 | Partial-load power | at most 60% of full load | 45.9% (41.041 mW), same netlists | C08 (6bfd118), T10 (6bfd118) |
 | Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition routed VDD 0.64%, VSS 0.59%; top VDD 1.41%, VSS 1.72% (placed grid with the 0.54 um V1 pitch); both added VDD 0.88%, VSS 1.36% ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | C08 (6bfd118), T10 (6bfd118) |
-| Global route of the top | no overflow | 0 after the tree and after both repair rounds, on the routed partition's views with the input transition limit | T11 (a43e627) |
+| Global route of the top | no overflow | 0 after the tree and after both repair rounds, on C09's views | T12 (eb773ea) |
 | Detailed route of the partition | no violation | 0 after 1 h 37 min at 12 threads, and sign-off's routing check passes | C09 (0a4c5ae) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
@@ -60,7 +63,7 @@ are open. The table gives each target against its latest measured figure.
 
 Run C09 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) from C08's tree stage with the flow of
 0a4c5ae, and its views were written by the views stage of 0ff22af. Every top figure rests on the global routes of run
-T08, T10 or T11, not on a routed top; the power and IR figures still come from C08 and T10. The runs table is [runs/runs.rst](runs/runs.rst), and each run that
+T08, T10 or T12, not on a routed top; the power and IR figures still come from C08 and T10. The runs table is [runs/runs.rst](runs/runs.rst), and each run that
 decided something has a record there.
 
 ## Repository
@@ -113,15 +116,12 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The top's detailed route (run T11), stopped in its fourteenth pass at 1,183 violations in one spot at the south
-  edge, where the ray inputs carry six hold buffers each, since the port reference register takes its clock 58 ps
-  ahead of them at FF; why, while they lie within the port skew limit at SS, was not traced. Then the top's ECO,
-  GDS, views and full `signoff run`.
-- The top's tree stage leaves one port register, `pipe0_req_data[72]`, 70.0 ps ahead of the flops' mean at SS in
-  the project's clock report on T11's tree (placement estimates), beyond sign-off's 53.3 ps; the latest lies 33.6 ps
-  after the mean, and the other early ones were not counted on this tree.
-- Flat timing on T11's global route database (placement estimates) and C09's routed partition misses setup in func
-  at SS by 107.7 ps on scan inputs into partition 2 and hold at SS by 6.5 ps into partition 3 (T10 with C08:
-  -184.3 ps, part of it from the partition model's missing input transition limit, now fixed). Its figure on extracted
-  top wires waits on the top's detailed route.
+- The top's detailed route (run T12) held at 10 violations at the keep-out's north-east corner from its
+  twenty-third pass to at least its forty-third. The route stage now stops at pass 30 and routes the marked nets
+  again, which has not yet run on a routed database. Then the top's ECO, GDS, views and full `signoff run`, and
+  design review DR-1's routed check.
+- Flat timing on T12's global route database (placement estimates) and C09's routed partition misses setup in func
+  at SS by 580.1 ps on `scan_in[8]` into partition 2, where the estimate puts 851.6 ps on one 92.8 fF net (the top
+  alone meets setup on its global routes), and hold at SS by 0.7 ps into partition 3 (T11: -107.7 and -6.5 ps). Its figures on
+  extracted top wires wait on the top's detailed route.
 - The top's scan shift simulation waits on the top's final database.
