@@ -161,10 +161,20 @@ placement blockage across the die. From the forty-second pass on the router alte
 passes, and the forty-third took 26 minutes. The run was still in its forty-fourth pass when this record was
 written, so no routed database exists yet, and the top's ECO, GDS, views and sign-off did not run.
 
+Cause at the corner
+-------------------
+
+The keep-out's obstructions (M1 to M6) end between tracks. On M3 the first track east of the keep-out lies at
+179.757 um, 3 nm outside its edge, so that a wire there overlaps it by 6 nm, and on M2 the first track north of it
+lies at 401.373 um, where a wire keeps 12 nm from the edge against a spacing of 18 nm. The router treats those tracks
+as free, and the lanes that pass the keep-out are dense there.
+
 Changes for the next run
 ------------------------
 
-The top's route stage now stops the router at its thirtieth pass (59de0d5) and then routes once more every signal
-net that a remaining marker names, with the other nets' wires and the global route guides kept (eeed92a). Neither
-step has yet run on a routed database. The marker parser was tried on the reports after the tenth and twentieth
+The top's route stage now moves each edge of the keep-out's obstructions that crosses a layer's tracks out to where
+the first clean track's wire keeps the layer's spacing, by 12 to 42 nm (tried on T12's global route database: M3
+from 149.754-179.754 to 149.724-179.766 um, M2 from 371.352-401.352 to 371.322-401.382 um), stops the router at its
+thirtieth pass (59de0d5), and then routes once more every signal net that a remaining marker names, with the other
+nets' wires and the global route guides kept (eeed92a). None of these steps has yet run on a routed database. The marker parser was tried on the reports after the tenth and twentieth
 passes (38 and 11 nets) and stops on a missing report.
