@@ -117,6 +117,15 @@ The stage's own lines::
    route: after repair round 1, setup slow WNS -53.2 ps TNS -9369.5 ps, hold fast WNS -17.0 ps TNS -115.2 ps, hold slow WNS -2.9 ps
    route: after repair round 2, setup slow WNS 4.0 ps TNS 0.0 ps, hold fast WNS 5.9 ps TNS 0.0 ps, hold slow WNS 16.4 ps
 
+Scan shift
+----------
+
+``make scan-sim-top SCAN_DB_bunting_rtu=build/bunting_rtu/8_grt.odb`` shifts through the partition's four chains on
+C09's final netlist and the top's 29 on T12's global route netlist, with the tree stage's restitched chains, the
+delay cells and the delayed port registers::
+
+   scan_shift: PASS 29 chains of bunting_rtu, 80987 flops shifted
+
 Flat timing on the global routes
 --------------------------------
 

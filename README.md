@@ -58,7 +58,7 @@ and full `signoff run` are open. The table gives each target against its latest 
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | V01 (732b45a) |
-| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C09); all 29 on the top's placed netlist | C09 (0a4c5ae), V02 (e7f8660) |
+| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C09); all 29 on the top's global route netlist | C09 (0a4c5ae), T12 (eb773ea) |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks passed); top: lock, design, bench, coverage and mutants pass, and its full run waits on its detailed route | C09 (0a4c5ae), V02 (bca7008) |
 
 Run C09 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) from C08's tree stage with the flow of
@@ -124,4 +124,4 @@ Each stage saves its database and reruns only when the content of its inputs cha
   at SS by 580.1 ps on `scan_in[8]` into partition 2, where the estimate puts 851.6 ps on one 92.8 fF net (the top
   alone meets setup on its global routes), and hold at SS by 0.7 ps into partition 3 (T11: -107.7 and -6.5 ps). Its figures on
   extracted top wires wait on the top's detailed route.
-- The top's scan shift simulation waits on the top's final database.
+- The top's scan shift simulation passes on T12's global route netlist and waits on the top's final database.
