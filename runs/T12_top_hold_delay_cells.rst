@@ -103,8 +103,8 @@ Hold cells and the crowded spot
 
 The box spans x 170 to 200 um and y 0 to 12 um, taps left out.
 
-Measured as sign-off measures it (midway arrival against the mean of all top registers, one corner at a time) on
-T12's global routes, none of the 4,389 port registers lies beyond 53.3 ps of the mean at SS or FF. The earliest at
+Measured in a scratch session with the sign-off library's own arrival measure (midway arrival against the mean of
+all top registers) on T12's global routes, with the tree stage's way of finding port registers, none of the 4,389 port registers lies beyond 53.3 ps of the mean at SS or FF. The earliest at
 SS is ``pipe1_req_data[236]``, 41.2 ps ahead of 809.1 ps, and at FF ``pipe0_req_data[30]``, 26.5 ps ahead of
 515.5 ps.
 
@@ -113,7 +113,7 @@ The project's clock report (``make clock-report`` with T12's global route databa
    clock_report:   port registers     1215 pins, insertion mean 847.1 ps, earliest 816.6, latest 883.2, spread 66.6 ps, farthest 34.8 ps from the mean (pipe0_req_data[137]$_DFF_P_/CLK)
    clock_report:   port registers     1215 pins, insertion mean 536.2 ps, earliest 519.3, latest 552.7, spread 33.4 ps, farthest 20.6 ps from the mean (u_transform_response.u_skid.entry_data[343]$_DFF_P_/CLK)
 
-at SS and FF. The report counts 1,249 port registers of clk and apb_pclk, the probe above 4,389 of clk; the two
+at SS and FF. The report counts 1,249 port registers of clk and apb_pclk, the scratch session above 4,389 of clk; the two
 ways of counting were not compared further.
 
 Global route
