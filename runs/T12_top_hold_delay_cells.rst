@@ -36,7 +36,7 @@ Fix
 Hold repair at the tree stage and in both rounds at global route may use the HB delay cells, which the platform
 bars along with every other ``*xp*`` cell (eb773ea). An HB4xp67 gives about 34 ps at FF for 0.102 um2, against
 12.8 ps for 0.073 um2 from a BUFx2. On a copy of T11's tree, with the 1,807 hold buffers around the ray pins
-removed, hold repair met the 6 ps margin with 835 HB4xp67 cells.
+removed in a scratch session, hold repair met the 6 ps margin with 835 HB4xp67 cells.
 
 The same commit delays port registers that the tree clocks more than 35 ps ahead of the flops' mean at SS with one
 BUFx2 in front of the clock pin for each 25 ps beyond that. On T11's global routes, ``pipe0_req_data[72]`` lay
@@ -101,7 +101,8 @@ Hold cells and the crowded spot
      - 228.0
      - 408 HB4xp67
 
-The box spans x 170 to 200 um and y 0 to 12 um, taps left out.
+The box spans x 170 to 200 um and y 0 to 12 um, taps left out; the counts come from a scratch session on each
+database.
 
 Measured in a scratch session with the sign-off library's own arrival measure (midway arrival against the mean of
 all top registers) on T12's global routes, with the tree stage's way of finding port registers, none of the 4,389 port registers lies beyond 53.3 ps of the mean at SS or FF. The earliest at
