@@ -36,9 +36,11 @@ from its tree stage with HB delay cells for hold repair and clock delay buffers 
 clock and 5% OCV leaves some 50 ps against a register's late clock; with BUFx2 cells that crowded T11's ray input
 pins and stalled its detailed route at 1,183 violations. T12 needs half the hold cells, routes globally with no
 overflow, setup +4.0 ps and hold +5.9 ps at FF, and its detailed route came down to 10 violations, all at the
-keep-out's north-east corner, where it held for twenty passes and was still running when this was written. The
-top's route stage now stops the router at its thirtieth pass and routes the marked nets again. The top's ECO, GDS
-and full `signoff run` are open. The table gives each target against its latest measured figure.
+keep-out's north-east corner, where it held for twenty passes and was still running when this was written. There
+the keep-out's edges fall between tracks, so the first track outside carries wires that touch the keep-out. The
+top's route stage now moves those edges out to the tracks' clearance, stops the router at its thirtieth pass and
+routes the marked nets again, none of which has yet run on a routed database. The top's ECO, GDS and full
+`signoff run` are open. The table gives each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -117,8 +119,9 @@ Each stage saves its database and reruns only when the content of its inputs cha
 ## Open items
 
 - The top's detailed route (run T12) held at 10 violations at the keep-out's north-east corner from its
-  twenty-third pass to at least its forty-third. The route stage now stops at pass 30 and routes the marked nets
-  again, which has not yet run on a routed database. Then the top's ECO, GDS, views and full `signoff run`, and
+  twenty-third pass to at least its forty-third, where the keep-out's edges fall between tracks. The route stage
+  now moves those edges out to the tracks' clearance, stops at pass 30 and routes the marked nets again, which has
+  not yet run on a routed database. Then the top's ECO, GDS, views and full `signoff run`, and
   design review DR-1's routed check.
 - Flat timing on T12's global route database (placement estimates) and C09's routed partition misses setup in func
   at SS by 580.1 ps on `scan_in[8]` into partition 2, where the estimate puts 851.6 ps on one 92.8 fF net (the top
