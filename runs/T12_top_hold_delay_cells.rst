@@ -26,8 +26,8 @@ The input delay counts from the reference register's early clock arrival, and th
 late, each with the 5% derate, and the two share no credit for the common part of their paths (the pessimism
 removal reads 0.0). At about 500 ps of insertion at FF that alone is some 50 ps. With the derate taken out of both
 (482.8 / 0.95 and 545.3 / 1.05) the reference takes its clock at about 508 ps and the ray input register at about
-519 ps, so the register itself is not late. T11's record left this cause open. The need is the same for every data input, and it cannot
-be removed by another choice of reference. The ray inputs crowd because their 258 pins lie within 19 um of the south
+519 ps, so the register itself is not late. T11's record left this cause open. The need is the same for every data
+input, and it cannot be removed by another choice of reference. The ray inputs crowd because their 258 pins lie within 19 um of the south
 edge above the skid registers that take them.
 
 Fix
@@ -39,7 +39,8 @@ bars along with every other ``*xp*`` cell (eb773ea). An HB4xp67 gives about 34 p
 removed in a scratch session, hold repair met the 6 ps margin with 835 HB4xp67 cells.
 
 The same commit delays port registers that the tree clocks more than 35 ps ahead of the flops' mean at SS with one
-BUFx2 in front of the clock pin for each 25 ps beyond that. On T11's global routes, ``pipe0_req_data[72]`` lay
+BUFx2 in front of the clock pin for each 25 ps beyond that. On T11's global routes (scratch session, measured as
+below), ``pipe0_req_data[72]`` lay
 73.4 ps ahead (sign-off's limit is 53.3 ps), and the next 43.7 ps. At FF the port registers lay between 44.2 ps ahead
 and 19.1 ps behind the mean, so the fast corner needs nothing.
 
@@ -64,8 +65,8 @@ Stages
      - no overflow, setup +4.0 ps, hold +5.9 ps at FF and +16.4 ps at SS after two repair rounds
    * - detailed route
      - 14
-     - still running at 3 h 15 min
-     - 10 violations after 43 passes, all at the keep-out's north-east corner
+     - over 3 h 30 min, still running
+     - 10 to 24 violations from pass 21 to pass 45, all at the keep-out's north-east corner
 
 The stages before the tree are T11's (floorplan, grid, placement at 3 threads).
 
@@ -158,8 +159,8 @@ The route stage (the flow's route script of eb773ea, up to 64 passes) ran at 14 
 28.6 GB. Its passes left::
 
    45,718  13,651  12,574  1,536  413  285  203  176  173  100
-       93      87      55     43   43   43   43   23   23   23
-       12      12      10     10   10  ...  (10 to 24 through the forty-third pass)
+       93      87      55     43   43   43   23   23   23   12
+       12      10  ...  (10 to 24 through pass 45, the router counting from pass 0)
 
 The first four passes took 14, 20, 16 and 13 minutes (T11: 22, 30, 18 and 13), and T11's hot spot at the ray pins is
 gone: the report after the tenth pass puts all of its 93 markers in one 4 x 6 um spot at x 179.5 to 183.1 um and
@@ -175,9 +176,9 @@ keep-out's routing obstruction (179.754, 401.352 um)::
 
 Eight of the ten are wires that clip the obstruction's corner or pass it too close on M2 to M6, and two are shorts
 between signal nets beside it. No cell stands within 1.5 um of the corner, since the keep-out's rows carry a
-placement blockage across the die. From the forty-second pass on the router alternates guide-tile and stubborn-tile
-passes, and the forty-third took 26 minutes. The run was still in its forty-fourth pass when this record was
-written, so no routed database exists yet, and the top's ECO, GDS, views and sign-off did not run.
+placement blockage across the die. From pass 42 on the router alternates guide-tile and stubborn-tile
+passes, and pass 43 took 26 minutes. The run was still in pass 46 when this record was
+written, so no routed database exists, and the top's ECO, GDS, views and sign-off did not run.
 
 Cause at the corner
 -------------------

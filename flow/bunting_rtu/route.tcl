@@ -56,7 +56,7 @@ foreach obstruction [lrange [$block getObstructions] 0 end] {
 }
 
 # Detailed route
-# The router's passes stop at the thirtieth. T12 came down to 10 violations in its twenty-third pass,
+# The router's passes stop at the thirtieth. T12 came down to 10 violations in its twenty-first pass,
 # all at the keep-out's north-east corner, and held there for twenty more passes of up to 26 minutes
 # each. The repair step that follows routes the nets that its markers name once more.
 detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1

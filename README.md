@@ -118,10 +118,10 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The top's detailed route (run T12) held at 10 violations at the keep-out's north-east corner from its
-  twenty-third pass to at least its forty-third, where the keep-out's edges fall between tracks. The route stage
-  now moves those edges out to the tracks' clearance, stops at pass 30 and routes the marked nets again, which has
-  not yet run on a routed database. Then the top's ECO, GDS, views and full `signoff run`, and
+- The top's detailed route (run T12) held at 10 to 24 violations at the keep-out's north-east corner from pass 21
+  to at least pass 45 (the router counts from pass 0), where the keep-out's edges fall between tracks. The route
+  stage now moves those edges out to the tracks' clearance, stops at pass 30 and routes the marked nets again,
+  which has not yet run on a routed database. Then the top's ECO, GDS, views and full `signoff run`, and
   design review DR-1's routed check.
 - Flat timing on T12's global route database (placement estimates) and C09's routed partition misses setup in func
   at SS by 580.1 ps on `scan_in[8]` into partition 2, where the estimate puts 851.6 ps on one 92.8 fF net (the top
