@@ -65,8 +65,8 @@ Stages
      - no overflow, setup +4.0 ps, hold +5.9 ps at FF and +16.4 ps at SS after two repair rounds
    * - detailed route
      - 14
-     - over 3 h 30 min, still running
-     - 10 to 24 violations from pass 21 to pass 45, all at the keep-out's north-east corner
+     - 3 h 59 min, stopped in pass 50
+     - 10 to 25 violations from pass 21 to pass 49, all at the keep-out's north-east corner
 
 The stages before the tree are T11's (floorplan, grid, placement at 3 threads).
 
@@ -160,7 +160,7 @@ The route stage (the flow's route script of eb773ea, up to 64 passes) ran at 14 
 
    45,718  13,651  12,574  1,536  413  285  203  176  173  100
        93      87      55     43   43   43   23   23   23   12
-       12      10  ...  (10 to 24 through pass 45, the router counting from pass 0)
+       12      10  ...  (10 to 25 through pass 49, the router counting from pass 0)
 
 The first four passes took 14, 20, 16 and 13 minutes (T11: 22, 30, 18 and 13), and T11's hot spot at the ray pins is
 gone: the report after the tenth pass puts all of its 93 markers in one 4 x 6 um spot at x 179.5 to 183.1 um and
@@ -177,8 +177,8 @@ keep-out's routing obstruction (179.754, 401.352 um)::
 Eight of the ten are wires that clip the obstruction's corner or pass it too close on M2 to M6, and two are shorts
 between signal nets beside it. No cell stands within 1.5 um of the corner, since the keep-out's rows carry a
 placement blockage across the die. From pass 42 on the router alternates guide-tile and stubborn-tile
-passes, and pass 43 took 26 minutes. The run was still in pass 46 when this record was
-written, so no routed database exists, and the top's ECO, GDS, views and sign-off did not run.
+passes, and pass 43 took 26 minutes. The run was stopped in pass 50, at 03:47, so
+no routed database exists, and the top's ECO, GDS, views and sign-off did not run.
 
 Cause at the corner
 -------------------

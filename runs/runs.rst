@@ -271,13 +271,13 @@ something.
      - top
      - eb773ea
      - T11 from its tree stage with HB delay cells for hold repair and delayed early port registers, on C09's
-       views: global route (slack after the stage's two repair rounds); detailed route at 10 violations at the
-       keep-out's corner after 43 passes, still running
+       views: global route (slack after the stage's two repair rounds); detailed route stopped in pass 50, with
+       10 to 25 violations at the keep-out's corner since pass 21
      - 4.0
      - 0.0
      - 5.9
      - 0
-     - 10 (pass 43)
+     - 25 (pass 49)
      - 10598 (tree stage)
    * - V01
      - both levels

@@ -36,7 +36,7 @@ from its tree stage with HB delay cells for hold repair and clock delay buffers 
 clock and 5% OCV leaves some 50 ps against a register's late clock; with BUFx2 cells that crowded T11's ray input
 pins and stalled its detailed route at 1,183 violations. T12 needs half the hold cells, routes globally with no
 overflow, setup +4.0 ps and hold +5.9 ps at FF, and its detailed route came down to 10 violations, all at the
-keep-out's north-east corner, where it held for twenty passes and was still running when this was written. There
+keep-out's north-east corner, where it held for 29 passes until it was stopped. There
 the keep-out's edges fall between tracks, so the first track outside carries wires that touch the keep-out. The
 top's route stage now moves those edges out to the tracks' clearance, stops the router at its thirtieth pass and
 routes the marked nets again, none of which has yet run on a routed database. The top's ECO, GDS and full
@@ -119,7 +119,7 @@ Each stage saves its database and reruns only when the content of its inputs cha
 ## Open items
 
 - The top's detailed route (run T12) held at 10 to 24 violations at the keep-out's north-east corner from pass 21
-  to at least pass 45 (the router counts from pass 0), where the keep-out's edges fall between tracks. The route
+  to pass 49 (the router counts from pass 0), where it was stopped, where the keep-out's edges fall between tracks. The route
   stage now moves those edges out to the tracks' clearance, stops at pass 30 and routes the marked nets again,
   which has not yet run on a routed database. Then the top's ECO, GDS, views and full `signoff run`, and
   design review DR-1's routed check.
