@@ -108,7 +108,7 @@ $(BUILD)/8_grt.odb: $(BUILD)/8_grt.hash
 $(BUILD)/8_route.odb: $(BUILD)/8_route.hash
 	$(call run,8_route,$(OPENROAD) $(TOP_FLOW)/route.tcl)
 	@grep "DRT-0267\|ANT-0002" $(LOGS)/8_route.log
-	$(call run,8_route_fix,$(OPENROAD) $(TOP_FLOW)/route_fix.tcl)
+	$(call run,8_route_fix,ROUTE_FIX_LOG=$(LOGS)/8_route_fix.log $(OPENROAD) $(TOP_FLOW)/route_fix.tcl)
 	@grep "^route_fix: " $(LOGS)/8_route_fix.log
 
 # Sign-off feed points, seven on each strap under each bump

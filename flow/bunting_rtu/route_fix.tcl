@@ -59,7 +59,48 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $build_dir/reports/8_route_fix_drc.rpt -verbose 1
+
+# Take up the nets of pins that the router finds no access to
+# A detailed route on a routed database can stop at pins that it finds no access to (DRT-1231), on
+# nets that it was not asked to touch. Those nets are taken up as well and the route runs again. The
+# pins are read from this stage's own log.
+proc take_up_unreached {log} {
+  global block
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach {-> name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "route_fix: no instance for pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/reports/8_route_fix_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error "route_fix: detailed route stopped: $message"
+  }
+  set count [take_up_unreached $::env(ROUTE_FIX_LOG)]
+  if {$count == 0} {
+    error "route_fix: detailed route stopped at pins without access, and none of their nets has a wire to take up"
+  }
+  puts "route_fix: $count nets of pins without access taken up, route again"
+}
 lassign [marked_nets $build_dir/reports/8_route_fix_drc.rpt] after -
 puts "route_fix: $after violations after routing the [dict size $nets] nets again"
 
