@@ -195,5 +195,13 @@ The top's route stage now moves each edge of the keep-out's obstructions that cr
 the first clean track's wire keeps the layer's spacing, by 12 to 42 nm (tried on T12's global route database: M3
 from 149.754-179.754 to 149.724-179.766 um, M2 from 371.352-401.352 to 371.322-401.382 um), stops the router at its
 thirtieth pass (59de0d5), and then routes once more every signal net that a remaining marker names, with the other
-nets' wires and the global route guides kept (eeed92a). None of these steps has yet run on a routed database. The marker parser was tried on the reports after the tenth and twentieth
+nets' wires and the global route guides kept (eeed92a). None of these steps has yet run on the top's routed
+database.
+
+The repair step was tried on a copy of C09's routed partition, with six of its nets named in a made-up report. Its
+detailed route stopped after 9.5 minutes with DRT-1231 (no access point) on the scan enable pins of two untouched
+flops. The step now reads such pins from its own log, takes up their nets and routes again, up to three times
+(ef28337). On the same copy the second attempt stopped the same way at two other scan enable pins after 8 minutes,
+and the third was still running when this record was written. Taking up every scan enable net before the repair
+route may be needed, and has not been tried. The marker parser was tried on the reports after the tenth and twentieth
 passes (38 and 11 nets) and stops on a missing report.

@@ -121,7 +121,8 @@ Each stage saves its database and reruns only when the content of its inputs cha
 - The top's detailed route (run T12) held at 10 to 24 violations at the keep-out's north-east corner from pass 21
   to pass 49 (the router counts from pass 0), where it was stopped, where the keep-out's edges fall between tracks. The route
   stage now moves those edges out to the tracks' clearance, stops at pass 30 and routes the marked nets again,
-  which has not yet run on a routed database. Then the top's ECO, GDS, views and full `signoff run`, and
+  which has not yet run on a routed database. Tried on a copy of the routed partition, the repair route stopped
+  twice at scan enable pins without access (DRT-1231), which it now takes up before routing again. Then the top's ECO, GDS, views and full `signoff run`, and
   design review DR-1's routed check.
 - Flat timing on T12's global route database (placement estimates) and C09's routed partition misses setup in func
   at SS by 580.1 ps on `scan_in[8]` into partition 2, where the estimate puts 851.6 ps on one 92.8 fF net (the top
