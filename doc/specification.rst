@@ -1100,8 +1100,11 @@ The shader array's process monitor takes a 30 x 30 um area in the spine, centred
 channel between the middle and north rows (x 149.754 to 179.754 um, y 371.352 to 401.352 um), which is 97.7 um north of
 the die centre.
 It holds a placement blockage, routing blockages on M1 to M6, no power grid below M7 and no bump. Before detailed
-routing, each routing blockage's edges across its layer's tracks move out to where the first track outside keeps the
-layer's spacing, by at most 42 nm, since the area's edges fall between tracks. The node lanes from the
+routing, each routing blockage on M4 to M6 grows on every side by the difference between its layer's wide-metal and
+minimum spacing (40 or 48 nm) and takes the layer's minimum width for the spacing rules, so that wires keep the
+wide-metal spacing from the area's edge; then each blockage's edges across its layer's tracks move out to where the
+first track outside keeps the layer's spacing, since the area's edges fall between tracks. No edge moves by more than
+90 nm. The node lanes from the
 four southern partitions pass it on M7 or in the 25 um of spine on each side. No row crosses the keep-out's height,
 from 1.5 um below it to 1.5 um above it, across the die, so that the lanes have those strips to themselves. The
 partitions' clock branches pass the keep-out on M7 along the spine's centre line.

@@ -70,7 +70,7 @@ FLOORPLAN_INPUTS := $(BUILD)/partition_lef.sha256
 PDN_INPUTS := $(TOP_FLOW)/pdn.tcl
 CTS_INPUTS := $(TOP_FLOW)/cts.tcl
 GRT_INPUTS := $(TOP_FLOW)/grt.tcl
-ROUTE_INPUTS := $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_fix.tcl
+ROUTE_INPUTS := $(BUILD)/8_route_router.odb $(TOP_FLOW)/route_fix.tcl
 ECO_INPUTS := $(BUILD)/partition_libs.sha256
 
 # Digest the partition's views without their paths
@@ -103,11 +103,19 @@ $(BUILD)/8_grt.odb: $(BUILD)/8_grt.hash
 	@grep "^route: \|GRT-0018\|ANT-0002" $(LOGS)/8_grt.log
 	@sed -n '/GRT-0096/,/^Total/p' $(LOGS)/8_grt.log
 
-# Its detailed route stops at a set pass and ends with a second route of the nets that the router's
-# markers still name
-$(BUILD)/8_route.odb: $(BUILD)/8_route.hash
+# Its detailed route stops at a set pass and writes a database of its own, and a second step routes
+# the nets that the router's markers still name. Each is a stage, so that a failed second step keeps
+# the router's database.
+$(BUILD)/8_route_router.hash: FORCE $(BUILD)/8_grt.odb
+	$(call hash,$(BUILD)/8_grt.odb $(COMMON) $(TOP_FLOW)/route.tcl)
+
+$(BUILD)/8_route_router.odb: $(BUILD)/8_route_router.hash
 	$(call run,8_route,$(OPENROAD) $(TOP_FLOW)/route.tcl)
-	@grep "DRT-0267\|ANT-0002" $(LOGS)/8_route.log
+	@grep "DRT-0267\|ANT-0002\|^route: " $(LOGS)/8_route.log
+
+$(BUILD)/8_route.hash: $(BUILD)/8_route_router.odb
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route.hash
 	$(call run,8_route_fix,ROUTE_FIX_LOG=$(LOGS)/8_route_fix.log $(OPENROAD) $(TOP_FLOW)/route_fix.tcl)
 	@grep "^route_fix: " $(LOGS)/8_route_fix.log
 
