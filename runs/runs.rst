@@ -279,6 +279,18 @@ something.
      - 0
      - 25 (pass 49)
      - 10598 (tree stage)
+   * - T13
+     - top
+     - ef28337
+     - T12's global route database through detailed route, with the keep-out's edges on the tracks at the
+       minimum spacing: 1 violation after pass 30 (an M4 wire within the wide-metal spacing of the keep-out); the
+       repair step was killed for want of memory, and the router's database went with it
+     -
+     -
+     -
+     - 0
+     - 1 (pass 30)
+     - 10688
    * - V01
      - both levels
      - 005fade
@@ -359,6 +371,7 @@ Records
    C09_partition_two_round_repair
    T11_top_limited_inputs
    T12_top_hold_delay_cells
+   T13_top_route_keepout_edges
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

@@ -36,11 +36,12 @@ from its tree stage with HB delay cells for hold repair and clock delay buffers 
 clock and 5% OCV leaves some 50 ps against a register's late clock; with BUFx2 cells that crowded T11's ray input
 pins and stalled its detailed route at 1,183 violations. T12 needs half the hold cells, routes globally with no
 overflow, setup +4.0 ps and hold +5.9 ps at FF, and its detailed route came down to 10 violations, all at the
-keep-out's north-east corner, where it held for 29 passes until it was stopped. There
-the keep-out's edges fall between tracks, so the first track outside carries wires that touch the keep-out. The
-top's route stage now moves those edges out to the tracks' clearance, stops the router at its thirtieth pass and
-routes the marked nets again, none of which has yet run on a routed database. The top's ECO, GDS and full
-`signoff run` are open. The table gives each target against its latest measured figure.
+keep-out's north-east corner, where it held for 29 passes until it was stopped. There the keep-out's edges fall
+between tracks. With the edges moved onto the tracks, T13's detailed route of the same global routes came down to
+one violation by pass 29, an M4 wire within the wide-metal spacing of the keep-out; the repair step after it was
+killed for want of memory and took the router's database with it. The route stage now also grows the keep-out on
+M4 to M6 by the wide-metal spacing and keeps the router's database as a stage of its own. The top's routed
+database, ECO, GDS and full `signoff run` are open. The table gives each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -118,12 +119,13 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The top's detailed route (run T12) held at 10 to 24 violations at the keep-out's north-east corner from pass 21
-  to pass 49 (the router counts from pass 0), where it was stopped, where the keep-out's edges fall between tracks. The route
-  stage now moves those edges out to the tracks' clearance, stops at pass 30 and routes the marked nets again,
-  which has not yet run on a routed database. Tried on a copy of the routed partition, the repair route stopped
-  twice at scan enable pins without access (DRT-1231), which it now takes up before routing again. Then the top's ECO, GDS, views and full `signoff run`, and
-  design review DR-1's routed check.
+- No routed top exists. The top's detailed route (run T13, on T12's global routes) came down to one violation by
+  pass 29, an M4 wire 24 nm from the keep-out where a shape that wide takes 72 nm; the repair step after it was
+  killed for want of memory, and make removed the router's database. The route stage now grows the keep-out on M4
+  to M6 by the wide-metal spacing and writes the router's database as a stage of its own; the repair step takes up
+  the nets of every pin of a cell and terminal that it finds without access (DRT-1231), which on a copy of the
+  routed partition took its route past the point where it had stopped, though it was not run to its end. Then the
+  top's ECO, GDS, views and full `signoff run`, and design review DR-1's routed check.
 - Flat timing on T12's global route database (placement estimates) and C09's routed partition misses setup in func
   at SS by 580.1 ps on `scan_in[8]` into partition 2, where the estimate puts 851.6 ps on one 92.8 fF net (the top
   alone meets setup on its global routes), and hold at SS by 0.7 ps into partition 3 (T11: -107.7 and -6.5 ps). Its figures on
