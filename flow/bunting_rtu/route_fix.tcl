@@ -53,7 +53,8 @@ if {$markers == 0} {
   puts "route_fix: nothing to mend"
   file copy -force $build_dir/reports/8_route_router_drc.rpt $build_dir/reports/8_route_drc.rpt
   file copy -force $build_dir/8_route_router.odb $build_dir/8_route.odb
-  return
+  # The script runs at the top level, where return is an error, so the session ends here
+  exit 0
 }
 
 # Take up the marked nets and route them again
