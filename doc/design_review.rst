@@ -35,8 +35,9 @@ First review
        the global route of the top on the interim partition abstract overflows 5 times (19,041 in T02). After the top's
        tree (T06) the route did not converge, because about 2,780 cells in the strips beside the keep-out took the
        lanes' tracks. With no row in the keep-out's height across the die (T07), the flow's global route after the
-       tree has no overflow, and at the keep-out's cut 2,631 nets use 3,417 free spine tracks. The top's detailed
-       route, which this finding also needs, is open.
+       tree has no overflow, and at the keep-out's cut 2,631 nets use 3,417 free spine tracks. On the rebuilt top (T15) the
+       global route at the keep-out's cut carries 2,640 nets on 3,424 free spine tracks, and the detailed route ends
+       with no violation.
    * - DR-2
      - A result with four hit children in cycle 0 and a result with two or more in cycle 1, both for one partition, push
        to each stack bank in cycle 4. A single-ported bank takes one write, so a frame is lost without setting the lost

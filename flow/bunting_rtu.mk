@@ -135,6 +135,10 @@ $(BUILD)/reports/cut_table.txt: $(BUILD)/8_grt.odb $(TOP_FLOW)/global_route.tcl
 	$(call run,global_route,ROUTE_STAGE=8_grt $(OPENROAD) $(TOP_FLOW)/global_route.tcl)
 	@sed -n '/^global_route: cut table/,$$p' $(LOGS)/global_route.log | tee $@
 
+# Layout picture with the partitions' abstract, and without the straps on M7 to M9 that hide the spine
+$(BUILD)/layout.png: export PICTURE_LEFS := $(PARTITION_LEF)
+$(BUILD)/layout.png: export PICTURE_HIDE := M7 M8 M9 V6 V7 V8
+
 # GDS with the partitions' own layout
 # The sign-off feed points are built beside it, so that sign-off can compare them with the committed copy.
 PARTITION_GDS ?= build/traversal_partition/final.gds

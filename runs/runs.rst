@@ -255,6 +255,17 @@ something.
      - 0
      - 0
      - 7585
+   * - C10
+     - partition
+     - 8bbbde8
+     - C09's flow from synthesis on a new build folder: every stage's figures equal C08's and C09's; full
+       sign-off (flow's extraction after the ECO)
+     - 12.3
+     - 0.0
+     - 4.2
+     - 0
+     - 0
+     - 7585
    * - T11
      - top
      - a43e627
@@ -291,6 +302,28 @@ something.
      - 0
      - 1 (pass 30)
      - 10688
+   * - T14
+     - top
+     - d979f36
+     - T12's global route database through detailed route, with the keep-out grown by the wide-metal spacing:
+       2 violations at the router's last count; the router's database did not outlive the session
+     -
+     -
+     -
+     - 0
+     - 2
+     -
+   * - T15
+     - top
+     - a5401da
+     - rebuilt from synthesis (placement on interim views of C10's tree stage, tree on C10's views): global route,
+       detailed route clean in pass 16, flavour ECO (flow's extraction), final database, GDS and views
+     - -43.1
+     - -220.2
+     - -10.3
+     - 0
+     - 0
+     - 10633
    * - V01
      - both levels
      - 005fade
@@ -372,6 +405,9 @@ Records
    T11_top_limited_inputs
    T12_top_hold_delay_cells
    T13_top_route_keepout_edges
+   C10_partition_rebuild
+   T14_top_route_wide_keepout
+   T15_top_rebuild
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

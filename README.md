@@ -8,7 +8,7 @@ each with four SRAM macros, around a top-level spine.
 
 ![Traversal partition after detailed routing](runs/pictures/partition_route.png)
 
-The picture shows the partition of run C09 after detailed routing and its ECO: the two ray stores on the west edge,
+The picture shows the partition of run C09 (equal to C10) after detailed routing and its ECO: the two ray stores on the west edge,
 the stack banks on the north and south edges, the pins on the east edge that faces the spine, and the rows kept free
 beside the south-half pins.
 
@@ -32,41 +32,41 @@ of 135 ps on its global routes (784 ps at one scan input), which the model's fig
 
 The top was rebuilt on those views and on the partition's abstract over its whole outline (run T11), and again
 from its tree stage with HB delay cells for hold repair and clock delay buffers on its earliest port registers
-(run T12). Every data input needs hold delay at FF, since port budgets count from one reference register's early
-clock and 5% OCV leaves some 50 ps against a register's late clock; with BUFx2 cells that crowded T11's ray input
-pins and stalled its detailed route at 1,183 violations. T12 needs half the hold cells, routes globally with no
-overflow, setup +4.0 ps and hold +5.9 ps at FF, and its detailed route came down to 10 violations, all at the
-keep-out's north-east corner, where it held for 29 passes until it was stopped. There the keep-out's edges fall
-between tracks. With the edges moved onto the tracks, T13's detailed route of the same global routes came down to
-one violation by pass 29, an M4 wire within the wide-metal spacing of the keep-out; the repair step after it was
-killed for want of memory and took the router's database with it. The route stage now also grows the keep-out on
-M4 to M6 by the wide-metal spacing and keeps the router's database as a stage of its own. The top's routed
-database, ECO, GDS and full `signoff run` are open. The table gives each target against its latest measured figure.
+(run T12), whose detailed route held at a few violations at the keep-out's corners (T12 to T14). The route stage
+now moves the keep-out's edges onto the tracks, grows it on M4 to M6 by the wide-metal spacing, and stops the
+router at pass 30 before a repair step. Both levels were then rebuilt from synthesis on a new build folder: the
+partition (run C10) came out equal to C09 at every stage and signs off again with SIGNOFF PASS, and the top (run
+T15), placed on interim views of C10's tree stage and built from its tree on C10's routed views, routes globally
+with no overflow and in detail with no violation (clean in the router's seventeenth pass, 1 h 45 min at 14
+threads). On its extracted wires the top misses setup by 43.1 ps and hold by 10.3 ps at FF after the flavour ECO,
+on wire paths that need buffers; its GDS and views exist, and its whole `signoff run` is open. The table gives each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a) |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top after global route repair on C09's views +4.0 ps | C09 (0a4c5ae), T12 (eb773ea) |
-| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top after global route repair +5.9 ps at FF and +16.4 ps at SS | C09 (0a4c5ae), T12 (eb773ea) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top routed, flow's extraction after the ECO: -43.1 ps (missed) | C10 (8bbbde8), T15 (a5401da) |
+| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top routed after the ECO: -10.3 ps at FF (missed), +3.1 ps at SS | C10 (8bbbde8), T15 (a5401da) |
 | Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,004 routed | C09 (0a4c5ae) |
-| Top cells | about 17,000 | 47,713 after synthesis, 68,246 after global route repair (taps left out) | S01 (a4d6d98), T12 (eb773ea) |
+| Top cells | about 17,000 | 47,713 after synthesis, 67,809 routed (taps left out) | S01 (a4d6d98), T15 (a5401da) |
 | Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C09 (0a4c5ae) |
-| SLVT share | at most 32% at each level | partition 3.9% routed, after the ECO (flow's report); top 1.0% after the tree | C09 (0a4c5ae), T12 (eb773ea) |
+| SLVT share | at most 32% at each level | partition 3.93%, top 3.71%, on the final databases (`make vt-share`) | C10 (8bbbde8), T15 (a5401da) |
 | Idle power | at most 15% of full load | 6.1% (5.488 of 89.320 mW); partition routed with extracted wires, top after global route with parasitics from placement | C08 (6bfd118), T10 (6bfd118) |
 | Partial-load power | at most 60% of full load | 45.9% (41.041 mW), same netlists | C08 (6bfd118), T10 (6bfd118) |
 | Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition routed VDD 0.64%, VSS 0.59%; top VDD 1.41%, VSS 1.72% (placed grid with the 0.54 um V1 pitch); both added VDD 0.88%, VSS 1.36% ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | C08 (6bfd118), T10 (6bfd118) |
-| Global route of the top | no overflow | 0 after the tree and after both repair rounds, on C09's views | T12 (eb773ea) |
-| Detailed route of the partition | no violation | 0 after 1 h 37 min at 12 threads, and sign-off's routing check passes | C09 (0a4c5ae) |
+| Global route of the top | no overflow | 0 after the tree and after both repair rounds, on C10's views | T15 (a5401da) |
+| Detailed route of the partition | no violation | 0 after 1 h 6 min at 12 threads, and sign-off's routing check passes | C10 (8bbbde8) |
+| Detailed route of the top | no violation | 0 after the router's seventeenth pass, 1 h 45 min at 14 threads | T15 (a5401da) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | V01 (732b45a) |
-| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C09); all 29 on the top's global route netlist | C09 (0a4c5ae), T12 (eb773ea) |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks passed); top: lock, design, bench, coverage and mutants pass, and its full run waits on its detailed route | C09 (0a4c5ae), V02 (bca7008) |
+| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C10); all 29 on the top's global route netlist | C10 (8bbbde8), T15 (a5401da) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks passed); top: lock, design, bench, coverage and mutants pass; on the routed top, size, structure, equiv, rtl, placement, grid and lvs pass, and the rest of its whole run is open | C10 (8bbbde8), V02 (bca7008), T15 (a5401da) |
 
 Run C09 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) from C08's tree stage with the flow of
-0a4c5ae, and its views were written by the views stage of 0ff22af. Every top figure rests on the global routes of run
-T08, T10 or T12, not on a routed top; the power and IR figures still come from C08 and T10. The runs table is [runs/runs.rst](runs/runs.rst), and each run that
+0a4c5ae, and its views were written by the views stage of 0ff22af; C10 rebuilt it from synthesis with the same
+stage scripts at 8bbbde8 and equals it. The top's figures marked T15 come from its routed database with the flow's
+extraction (route repair step of a5401da); the power and IR figures still come from C08 and T10. The runs table is [runs/runs.rst](runs/runs.rst), and each run that
 decided something has a record there.
 
 ## Repository
@@ -119,15 +119,14 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- No routed top exists. The top's detailed route (run T13, on T12's global routes) came down to one violation by
-  pass 29, an M4 wire 24 nm from the keep-out where a shape that wide takes 72 nm; the repair step after it was
-  killed for want of memory, and make removed the router's database. The route stage now grows the keep-out on M4
-  to M6 by the wide-metal spacing and writes the router's database as a stage of its own; the repair step takes up
-  the nets of every pin of a cell and terminal that it finds without access (DRT-1231), which on a copy of the
-  routed partition took its route past the point where it had stopped, though it was not run to its end. Then the
-  top's ECO, GDS, views and full `signoff run`, and design review DR-1's routed check.
-- Flat timing on T12's global route database (placement estimates) and C09's routed partition misses setup in func
-  at SS by 580.1 ps on `scan_in[8]` into partition 2, where the estimate puts 851.6 ps on one 92.8 fF net (the top
-  alone meets setup on its global routes), and hold at SS by 0.7 ps into partition 3 (T11: -107.7 and -6.5 ps). Its figures on
-  extracted top wires wait on the top's detailed route.
-- The top's scan shift simulation passes on T12's global route netlist and waits on the top's final database.
+- The top misses setup by 43.1 ps at SS (the partitions' scan outputs to the top's `scan_out` ports, and
+  `clk_reset_n` to `pipe0_rsp_ready` and `pipe1_rsp_ready`) and hold by 10.3 ps at FF (the `pipe0_rsp` inputs), on
+  the flow's extraction of run T15 after its flavour ECO. These are wire paths: they need an ECO that inserts
+  buffers and routes only the nets it changes, or more setup margin at global route, where T15 read +5.1 ps.
+- The top's whole `signoff run` has not run on the routed top: a run of its logic, layout, timing and lvs checks
+  and a drc run were started on T15's final database (T15's record gives what ended); design review DR-1's routed
+  check now has a clean detailed route (T15).
+- Flat timing on extracted wires of both levels (T15 and C10) misses setup in func at SS by 179.9 ps on
+  `scan_in[8]` into partition 2, and hold at SS by 7.9 ps into partitions 3 and 0; shift mode and FF were not run.
+- The top's scan shift simulation passes on T15's global route netlist and has not run on its final netlist;
+  power shares and the IR map still come from C08 and T10.
