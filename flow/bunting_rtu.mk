@@ -9,7 +9,7 @@ export PARTITION_LIB_SS ?= build/traversal_partition/traversal_partition_SS.lib
 export PARTITION_LIB_FF ?= build/traversal_partition/traversal_partition_FF.lib
 export PARTITION_LIB_TT ?= build/traversal_partition/traversal_partition_TT.lib
 
-.PHONY: floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
+.PHONY: wire floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
 	partition-views-interim
 
 # Interim partition views from a placed or globally routed partition, until its routed views exist
@@ -70,8 +70,8 @@ FLOORPLAN_INPUTS := $(BUILD)/partition_lef.sha256
 PDN_INPUTS := $(TOP_FLOW)/pdn.tcl
 CTS_INPUTS := $(TOP_FLOW)/cts.tcl
 GRT_INPUTS := $(TOP_FLOW)/grt.tcl
-ROUTE_INPUTS := $(BUILD)/8_route_router.odb $(TOP_FLOW)/route_fix.tcl
-ECO_INPUTS := $(BUILD)/partition_libs.sha256
+ROUTE_INPUTS := $(BUILD)/8_route_router.odb $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/route_nets.tcl
+ECO_INPUTS := $(BUILD)/partition_libs.sha256 $(BUILD)/8_wire.odb
 
 # Digest the partition's views without their paths
 # Interim views and the routed partition's views lie in different folders. An abstract of the same
@@ -118,6 +118,20 @@ $(BUILD)/8_route.hash: $(BUILD)/8_route_router.odb
 $(BUILD)/8_route.odb: $(BUILD)/8_route.hash
 	$(call run,8_route_fix,ROUTE_FIX_LOG=$(LOGS)/8_route_fix.log $(OPENROAD) $(TOP_FLOW)/route_fix.tcl)
 	@grep "^route_fix: " $(LOGS)/8_route_fix.log
+
+# Wire ECO on the routed top: the nets that break the slew limit or slow setup on extracted wires
+# get buffers, and only the nets that it changes are routed again. The flavour ECO reads its database.
+$(BUILD)/8_wire.hash: FORCE $(BUILD)/8_route.odb $(BUILD)/partition_libs.sha256
+	$(call hash,$(BUILD)/8_route.odb $(COMMON) $(TOP_FLOW)/wire.tcl $(TOP_FLOW)/route_nets.tcl $(TOP_FLOW)/clock.tcl $(LIB)/extract.tcl $(SDC) $(BUILD)/partition_libs.sha256)
+
+$(BUILD)/8_wire.odb: $(BUILD)/8_wire.hash
+	$(call run,8_wire,WIRE_LOG=$(LOGS)/8_wire.log $(OPENROAD) $(TOP_FLOW)/wire.tcl)
+	@grep "^wire: \|^route: " $(LOGS)/8_wire.log
+
+wire: $(BUILD)/8_wire.odb
+
+$(BUILD)/8_eco.hash: $(BUILD)/8_wire.odb
+$(BUILD)/8_eco.odb: export ECO_SOURCE := 8_wire
 
 # Sign-off feed points, seven on each strap under each bump
 $(BUILD)/bumps.toml: $(BUILD)/3_pdn.odb scripts/bumps.tcl

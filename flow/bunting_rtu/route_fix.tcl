@@ -13,39 +13,7 @@ load_stage $build_dir/8_route_router.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Collect the nets that the router's markers name
-# Power nets keep their straps, and a marker between a net and the keep-out's obstruction names
-# only the net.
-proc marked_nets {file} {
-  global block
-  if {![file exists $file]} {
-    error "route_fix: no routing report $file"
-  }
-  set handle [open $file]
-  set markers 0
-  set nets {}
-  while {[gets $handle line] >= 0} {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    } elseif {[string match "srcs:*" $line]} {
-      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-          error "route_fix: net $name of the report is not in the database"
-        }
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  close $handle
-  return [list $markers $nets]
-}
+source flow/$design/route_nets.tcl
 
 lassign [marked_nets $build_dir/reports/8_route_router_drc.rpt] markers nets
 puts "route_fix: $markers violations in the routed design, on [dict size $nets] signal nets"
@@ -53,6 +21,8 @@ if {$markers == 0} {
   puts "route_fix: nothing to mend"
   file copy -force $build_dir/reports/8_route_router_drc.rpt $build_dir/reports/8_route_drc.rpt
   file copy -force $build_dir/8_route_router.odb $build_dir/8_route.odb
+  # The copy keeps the router's date, which make would take for an old output: date it now
+  file mtime $build_dir/8_route.odb [clock seconds]
   # The script runs at the top level, where return is an error, so the session ends here
   exit 0
 }
@@ -66,50 +36,6 @@ dict for {name net} $nets {
   }
 }
 
-# Take up the nets of pins that the router finds no access to
-# A detailed route on a routed database can stop at pins that it finds no access to (DRT-1231), on
-# nets that it was not asked to touch. On a copy of a routed partition it stopped at one flop's
-# scan enable pin, and with that net taken up, at the same pin of another flop of the same cell.
-# So the nets of every pin of the same cell and terminal as a named pin are taken up, and the
-# route runs again. The pins are read from this stage's own log.
-proc take_up_unreached {log} {
-  global block
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  set classes {}
-  foreach {-> name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      error "route_fix: no instance for pin $name"
-    }
-    set term [string range $name [expr {$slash + 1}] end]
-    if {[$inst findITerm $term] eq "NULL"} {
-      error "route_fix: no pin $term on [$inst getName]"
-    }
-    dict set classes "[[$inst getMaster] getName]/$term" 1
-  }
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    foreach iterm [$inst getITerms] {
-      if {![dict exists $classes "$master/[[$iterm getMTerm] getName]"]} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  puts "route_fix: pins without access on [join [dict keys $classes] {, }]"
-  return $count
-}
 
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -verbose 1} message]} {

@@ -6,7 +6,12 @@ source flow/lib/load.tcl
 lappend vt_list SLVT
 lappend vt_tags SL
 set ::clock_tree_built 1
-load_stage $build_dir/8_route.odb
+# The routed database is the route stage's, or the one of a later routing step that the level names
+set eco_source 8_route
+if {[info exists ::env(ECO_SOURCE)]} {
+  set eco_source $::env(ECO_SOURCE)
+}
+load_stage $build_dir/$eco_source.odb
 source flow/$design/clock.tcl
 set block [ord::get_db_block]
 
@@ -19,8 +24,8 @@ set_propagated_clock [all_clocks]
 # The extraction runs in a session of its own, since extract_parasitics drops the router's patches
 # from the database that this stage writes.
 proc extract_routed {} {
-  global build_dir corner_files thread_count
-  set ::env(EXTRACT_DB) $build_dir/8_route.odb
+  global build_dir corner_files thread_count eco_source
+  set ::env(EXTRACT_DB) $build_dir/$eco_source.odb
   set ::env(EXTRACT_SPEF) $build_dir/8_eco.spef
   exec openroad -exit -no_init -threads $thread_count flow/lib/extract.tcl >@ stdout 2>@ stderr
   foreach scene [dict keys $corner_files] {
@@ -87,7 +92,7 @@ proc drc_count {file} {
 extract_routed
 set before [eco_slack "routed"]
 lassign $before setup_wns setup_tns hold_fast hold_slow
-set violations [drc_count $build_dir/reports/8_route_drc.rpt]
+set violations [drc_count $build_dir/reports/${eco_source}_drc.rpt]
 puts "eco: $violations routing violations in the routed design"
 
 # Sign-off times port paths from a later reference register than this flow's port reference pin,

@@ -109,6 +109,7 @@ checks. It takes hours, and every step runs even after one has failed.
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | partition stages under `build/traversal_partition/` |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, GDS and hand-off views |
 | `make place-top`, `cts-top`, `grt-top`, `final-top`, `gds-top` | top stages under `build/bunting_rtu/` |
+| `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes (the flavour ECO then reads its database) |
 | `make bumps-top`, `grid-ir-top`, `route-top` | the bumps' feed points, early drop at the bumps, the spine cut table of the global route |
 | `make scan-sim`, `four-state` | scan shift through every chain, four-state simulation of the top |
 | `make power-share`, `ir-map` | idle and partial-load power shares, IR map at 1.25 times full load |
