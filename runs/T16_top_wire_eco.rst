@@ -1,0 +1,117 @@
+T16: sign-off findings on T15 and the top's wire ECO
+====================================================
+
+T16 starts from T15's routed top (its ``8_route.odb``, router clean) and its final database. It first runs the
+sign-off command's layout and timing checks on T15's final database, then a new stage, the wire ECO
+(``flow/bunting_rtu/wire.tcl``, ``make DESIGN=bunting_rtu wire``), that mends on the routed database what those
+checks and the flow's extraction found, and routes only the nets that it changes.
+
+Sign-off on T15
+---------------
+
+``signoff run -j 4 signoff/bunting_rtu.toml --only layout,timing`` (signoff 1.6d, out folder of its own, 3,757 s)
+on T15's final database::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed, 302 s
+   PASS  placement    4 of 4 items passed, 311 s
+   PASS  macros       7 of 7 items passed, 558 s
+   FAIL  electrical   6 of 13 items passed, 1468 s
+   PASS  parasitics   3 of 3 items passed, 1471 s
+   OPEN  slack        32 of 36 items passed, 1471 s
+   PASS  corners      11 of 11 items passed, 1471 s
+   PASS  exceptions   3 of 3 items passed, 3133 s
+   FAIL  clocks       14 of 16 items passed, 3133 s
+   PASS  constrained  19 of 19 items passed, 3133 s
+   PASS  sdc          21 of 21 items passed, 3136 s
+   PASS  power        4 of 4 items passed, 3370 s
+   PASS  routing      6 of 6 items passed, 3623 s
+   PASS  ir           2 of 2 items passed, 3757 s
+
+Its failing items::
+
+   fail slew/func/SS: 178 pins over; worst u_partition_2/scan_in[0] 1.007 ns (at most 0.08), u_partition_3/node_rsp_data[21] 0.5017 ns (at most 0.08)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: transform_rsp_valid
+   fail setup/func/SS: -0.023104 ns (at least 0), pipe0_rsp_valid to u_result_return.g_queue[0].u_queue.in_ready$_SDFF_PN0_/D; 34 of 33058 endpoints miss
+   fail output_setup/func/SS: -0.007447 ns (at least 0), u_partition_5/scan_out[3] to scan_out[23]; 2 of 1276 endpoints miss
+   fail hold/func/FF: -0.004341 ns (at least 0), u_node_crossbar.g_queue[3].u_queue.entry_data[11]$_DFF_P_/QN to u_node_crossbar.g_queue[1].u_queue.entry_data[213]$_DFF_P_/SI; 1 of 33011 endpoints miss
+   fail slew/func/TT: 242.35 ps (at most 60), ray_valid[3]$_SDFF_PN0_/CLK; 7 of 14607 pins over
+
+(the slew item fails in both modes at SS, TT and FF: 178, 92 and 78 pins; the hold and clock items in both modes).
+Its figures: power 174.1 mW on the bench's workload (145.3 mW of it in the six partitions), IR drop 0.99%
+(6.9 mV), setup -23.1 ps and hold -4.3 ps over all modes and corners, 1,734,824 um of wire.
+
+Sign-off's slack is milder than the flow's (-43.1 ps setup and -10.3 ps hold at FF), but the slew failures are
+large. The flow's own report of the final database (``reports/9_final_electrical.txt``) listed the same 184 pins;
+no stage had stopped on it. The cause, read on the extracted wires:
+
+- ``wire10433`` (BUFx24) drives 540 um to partition 2's ``scan_in[0]``, 475 um of it on M7 (6.9 kOhm and 103 fF
+  extracted), so the partition's input sees a 1 ns edge against its view's limit of 80 ps. The flat timing of T15
+  read the same edge as 501 ps of delay into the partition (-179.9 ps).
+- Long spine nets of the scan outputs, the resets and the response buses have one buffer every 150 to 170 um on
+  M3 and M5, and their far ends see edges of 400 to 510 ps.
+- The global route stage repairs the design rules once, before its setup repair, and setup repair then removes
+  buffers (21 and 43 in its two rounds). Nothing repaired the design rules after that.
+- Several register clock pins hang on long M3 branches of the register tree (``ray_valid[3]`` on a level-2 net,
+  242 ps at TT).
+- ``transform_rsp_valid`` lost its input buffer in setup repair.
+
+The crossings check, run alone on the same netlist after the ``[[crossing]]`` entries of 5d7faa4, passes all nine
+items (it had found 39 unlisted crossings); see that commit.
+
+The wire ECO stage
+------------------
+
+The stage opens ``8_route.odb`` with the flow's extraction (reused when the database's content is unchanged),
+and picks nets on the extracted wires:
+
+- every pin over 85% of its slew or capacitance limit (the cells' 320 ps, the partitions' 80 ps as their views
+  give it): 581 nets;
+- on the 300 worst setup paths under 15 ps, every net whose wire takes over 20 ps to a load pin: 574 more;
+- the nets at the 298 hold endpoints under 6 ps at FF;
+- register clock pins over 60 ps at SS (sign-off judges 60 ps at TT): 35 pins on 12 nets;
+- inputs that meet logic without a buffer: ``transform_rsp_valid``.
+
+It then adds a clock buffer (the tree's BUFx12) beside the driver of each of the 12 clock nets for its slow sinks,
+an input buffer at ``transform_rsp_valid``, and, with every other net held don't-touch, runs ``repair_design
+-max_wire_length 150 -slew_margin 20 -cap_margin 20`` and hold repair (HB delay cells freed) on placement
+estimates. Only new and resized cells are legalized; every other cell is locked. The wires of every net whose pins
+changed or moved are taken up, the nets without wires are routed globally, and the detailed router routes them
+among the kept wires.
+
+The stage's own lines::
+
+   wire: extracted, setup slow WNS -124.7 ps TNS -12895.8 ps, hold fast WNS -14.6 ps
+   wire: 581 nets with an edge or load over 85% of its limit
+   wire: 574 more nets with over 20 ps of wire on 300 setup paths under 15 ps
+   wire: 298 hold endpoints under 6.0 ps
+   wire: 12 clock buffers for 35 clock pins
+   wire: buffer wire_port_0 at input transform_rsp_valid before 3 loads
+   wire: 1320 nets open to repair, 71397 held
+   [INFO RSZ-0038] Inserted 763 buffers in 449 nets.
+   wire: hold repair with a margin of 41.4 ps on estimates
+   [INFO RSZ-0032] Inserted 231 hold buffers.
+   wire: 1007 cells added, 1007 new nets and 724 changed nets to route
+
+Trials on the way, each on T15's routed database:
+
+- ``insert_buffer`` for hold, on extracted parasitics and again on placement estimates, with the incremental
+  global router started, stopped with GRT-0703 (no segment connects to the pin position). Hold is therefore left
+  to the resizer's repair on the opened nets. Its margin adds the offset between estimate and extraction at the
+  ninetieth percentile of the hold endpoints (35.4 ps); that offset also holds what the new buffers add to those
+  paths, so the margin is a rough one.
+- Querying a pin's slack inside a loop over ``find_timing_paths`` results crashed the session (signal 6): the
+  query updates timing and frees the path ends. The names are now taken first.
+- The first legalization failed its check (DPL-0033, two overlaps): cells that repair had resized were locked
+  too. Only cells of unchanged size are locked now.
+- A port check that took only BUF cells as buffers put 792 needless buffers at inputs whose hold delay cell is
+  their buffer; the run was stopped, and HB cells now count.
+- The incremental global route's end maze-routed the changed nets for over 30 minutes without an end. A fresh
+  session's incremental router holds no routes of the nets that keep their wires (a start and end with no change
+  reported no net and no demand), so a plain global route of the nets without wires gives the same kind of
+  guides: 1,805 nets in 2 min 13 s in a test. In the stage it stopped with 115 overflow in gcells of no capacity
+  along the keep-out's east and west edges; twelve extra iterations (15 minutes) did not clear it, so the stage
+  runs five and allows what remains (1,731 nets routed, 5 min).
+- The detailed route stopped 40% into its first pass with DRT-1231 at ``u_node_crossbar.g_pipe[2].u_output.
+  stage_data[21]$_DFF_P_/D``. The route repair step's rule (take up the nets of every pin of that cell and
+  terminal, SDFHx1_ASAP7_75t_L/D) took up 7,428 nets, and the route started again.
