@@ -71,7 +71,7 @@ PDN_INPUTS := $(TOP_FLOW)/pdn.tcl
 CTS_INPUTS := $(TOP_FLOW)/cts.tcl
 GRT_INPUTS := $(TOP_FLOW)/grt.tcl
 ROUTE_INPUTS := $(BUILD)/8_route_router.odb $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/route_nets.tcl
-ECO_INPUTS := $(BUILD)/partition_libs.sha256 $(BUILD)/8_wire.odb
+ECO_INPUTS := $(BUILD)/partition_libs.sha256
 
 # Digest the partition's views without their paths
 # Interim views and the routed partition's views lie in different folders. An abstract of the same
@@ -130,8 +130,13 @@ $(BUILD)/8_wire.odb: $(BUILD)/8_wire.hash
 
 wire: $(BUILD)/8_wire.odb
 
+# The flavour ECO reads the wire ECO's database only when WIRE_ECO=1 is given: the wire ECO's detailed route has
+# not yet been seen to end (run T16), and without it the top's stages rebuild T15.
+ifeq ($(WIRE_ECO),1)
+ECO_INPUTS += $(BUILD)/8_wire.odb
 $(BUILD)/8_eco.hash: $(BUILD)/8_wire.odb
 $(BUILD)/8_eco.odb: export ECO_SOURCE := 8_wire
+endif
 
 # Sign-off feed points, seven on each strap under each bump
 $(BUILD)/bumps.toml: $(BUILD)/3_pdn.odb scripts/bumps.tcl

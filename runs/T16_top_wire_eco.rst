@@ -115,3 +115,38 @@ Trials on the way, each on T15's routed database:
 - The detailed route stopped 40% into its first pass with DRT-1231 at ``u_node_crossbar.g_pipe[2].u_output.
   stage_data[21]$_DFF_P_/D``. The route repair step's rule (take up the nets of every pin of that cell and
   terminal, SDFHx1_ASAP7_75t_L/D) took up 7,428 nets, and the route started again.
+
+Detailed route
+--------------
+
+The detailed route (12 threads, router's passes capped at 30) ran three times in the stage:
+
+- first: its first pass reached 40% with 5,342 markers and stopped with DRT-1231 (no access point) at
+  ``u_node_crossbar.g_pipe[2].u_output.stage_data[21]$_DFF_P_/D``; the nets of every SDFHx1_ASAP7_75t_L/D pin,
+  7,428 of them, were taken up;
+- second: pin access again (4 min 21 s), then 44,437 markers after the first pass and 7,854 after the second
+  (the full route of T15 had 45,787 and 14,467), and DRT-1231 again 60% into the third pass, at
+  ``u_node_crossbar.g_queue[1].u_queue.entry_data[684]$_DFF_P_/SI``; the nets of the D and SI pins of every
+  SDFHx1_ASAP7_75t_L, 14,584, were taken up;
+- third: started at 01:01 and was stopped at 01:06, since it could not end, nor the ECO, final database and a
+  sign-off run follow it, before this session's landing.
+
+The router's peak was 34.1 GB. No ``8_wire.odb`` was written, so T15's final database stays the top's latest.
+The stage's script is committed as it ran (only comments changed after its last start). Until the stage has been
+seen to end, the flavour ECO reads it only with ``WIRE_ECO=1`` on make's command line, and the top's stages
+without it rebuild T15.
+
+Each stop at a pin without access took up a whole class of pins, and with it a fifth of the design's nets, so
+that the route became a full route of those nets. Neither pin had stopped T15's full route; whether they lie beside
+cells that the stage placed, whose new neighbours and kept wires leave them no access, was not checked, since the
+stage's edited database was not written. Two ways on:
+
+- write the edited database before the detailed route, find where the pins without access lie, and take up, before
+  the route, the nets of every pin near each new or moved cell, so that the router has room there from its first
+  pass; or
+- rebuild the top from its global route stage with a design-rule repair after each setup repair round (slew,
+  capacitance and wire length, with the margins that this run's extraction called for) and the slow clock sinks
+  given their own buffer at the tree stage, then a full detailed route (T15's took 1 h 45 min at 14 threads).
+
+The second costs about three hours to a routed top and rests on stages that have run end to end; the first keeps
+T15's routes but has not yet been seen to end.

@@ -324,6 +324,18 @@ something.
      - 0
      - 0
      - 10633
+   * - T16
+     - top
+     - 2c7bb0a
+     - sign-off's layout and timing checks on T15's final database (electrical and clocks failed, slack open at
+       -23.1 and -4.3 ps); wire ECO stage on T15's routed database: 1,007 cells added, 1,731 nets routed again;
+       its detailed route stopped twice at pins without access and was stopped in its third start
+     - -23.1
+     -
+     - -4.3
+     - 115
+     -
+     -
    * - V01
      - both levels
      - 005fade
@@ -408,6 +420,7 @@ Records
    C10_partition_rebuild
    T14_top_route_wide_keepout
    T15_top_rebuild
+   T16_top_wire_eco
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

@@ -39,14 +39,23 @@ partition (run C10) came out equal to C09 at every stage and signs off again wit
 T15), placed on interim views of C10's tree stage and built from its tree on C10's routed views, routes globally
 with no overflow and in detail with no violation (clean in the router's seventeenth pass, 1 h 45 min at 14
 threads). On its extracted wires the top misses setup by 43.1 ps and hold by 10.3 ps at FF after the flavour ECO,
-on wire paths that need buffers; its GDS and views exist, and its whole `signoff run` is open. The table gives each target against its latest measured figure.
+on wire paths that need buffers; its GDS and views exist, and its whole `signoff run` is open.
+
+Sign-off's layout and timing checks on T15's final database (run T16) pass grid, placement, macros, routing,
+power, IR, parasitics, corners, sdc, constrained and exceptions; they fail electrical (178 pins over the slew
+limit, among them partition inputs with edges of up to 1 ns on long unbuffered spine wires, and one input without a
+port buffer) and clocks (7 register clock pins over 60 ps at TT), and sign-off's slack is -23.1 ps setup and
+-4.3 ps hold. The crossings check passes with the corrected `[[crossing]]` entries. A wire ECO stage
+(`flow/bunting_rtu/wire.tcl`) buffers those nets on the routed database and routes only what it changes, but its
+detailed route stopped twice at pins without access and took up a fifth of the nets each time; it has not yet
+written a database, so T15's final database is still the top's latest. The table gives each target against its latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a) |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top routed, flow's extraction after the ECO: -43.1 ps (missed) | C10 (8bbbde8), T15 (a5401da) |
-| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top routed after the ECO: -10.3 ps at FF (missed), +3.1 ps at SS | C10 (8bbbde8), T15 (a5401da) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top routed: -23.1 ps at sign-off, -43.1 ps on the flow's extraction after the ECO (missed) | C10 (8bbbde8), T15 (a5401da), T16 (5d7faa4) |
+| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top routed: -4.3 ps at FF at sign-off, -10.3 ps at FF on the flow's extraction (missed) | C10 (8bbbde8), T15 (a5401da), T16 (5d7faa4) |
 | Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,004 routed | C09 (0a4c5ae) |
 | Top cells | about 17,000 | 47,713 after synthesis, 67,809 routed (taps left out) | S01 (a4d6d98), T15 (a5401da) |
 | Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C09 (0a4c5ae) |
@@ -61,7 +70,7 @@ on wire paths that need buffers; its GDS and views exist, and its whole `signoff
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | V01 (732b45a) |
 | Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C10); all 29 on the top's global route netlist | C10 (8bbbde8), T15 (a5401da) |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks passed); top: lock, design, bench, coverage and mutants pass; on the routed top, size, structure, equiv, rtl, placement, grid and lvs pass, and the rest of its whole run is open | C10 (8bbbde8), V02 (bca7008), T15 (a5401da) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks passed); top: lock, design, bench, coverage and mutants pass; on the routed top, size, structure, equiv, rtl, lvs, crossings, placement, grid, macros, routing, power (174.1 mW), ir (0.99%), parasitics, corners, sdc, constrained and exceptions pass; electrical and clocks fail, slack is open, and drc and the whole run have not run | C10 (8bbbde8), V02 (bca7008), T15 (a5401da), T16 (5d7faa4) |
 
 Run C09 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) from C08's tree stage with the flow of
 0a4c5ae, and its views were written by the views stage of 0ff22af; C10 rebuilt it from synthesis with the same
@@ -109,7 +118,7 @@ checks. It takes hours, and every step runs even after one has failed.
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | partition stages under `build/traversal_partition/` |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, GDS and hand-off views |
 | `make place-top`, `cts-top`, `grt-top`, `final-top`, `gds-top` | top stages under `build/bunting_rtu/` |
-| `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes (the flavour ECO then reads its database) |
+| `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes; with `WIRE_ECO=1` the flavour ECO reads its database, and without it the top's stages rebuild T15, since the stage's detailed route has not yet been seen to end (T16) |
 | `make bumps-top`, `grid-ir-top`, `route-top` | the bumps' feed points, early drop at the bumps, the spine cut table of the global route |
 | `make scan-sim`, `four-state` | scan shift through every chain, four-state simulation of the top |
 | `make power-share`, `ir-map` | idle and partial-load power shares, IR map at 1.25 times full load |
@@ -120,14 +129,16 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The top misses setup by 43.1 ps at SS (the partitions' scan outputs to the top's `scan_out` ports, and
-  `clk_reset_n` to `pipe0_rsp_ready` and `pipe1_rsp_ready`) and hold by 10.3 ps at FF (the `pipe0_rsp` inputs), on
-  the flow's extraction of run T15 after its flavour ECO. These are wire paths: they need an ECO that inserts
-  buffers and routes only the nets it changes, or more setup margin at global route, where T15 read +5.1 ps.
-- The top's whole `signoff run` has not run on the routed top: a run of its logic, layout, timing and lvs checks
-  and a drc run were started on T15's final database (T15's record gives what ended); design review DR-1's routed
-  check now has a clean detailed route (T15).
+- The top's routed database (T15) fails sign-off's electrical check (178 pins over the slew limit at SS, one input
+  without a port buffer) and clocks check (7 register clock pins over 60 ps at TT), and misses setup by 23.1 ps and
+  hold by 4.3 ps at sign-off (-43.1 and -10.3 ps on the flow's extraction). The cause is long spine wires that
+  global-route repair had left or unbuffered after its setup repair removed buffers. The wire ECO stage (run T16)
+  mends these nets but its detailed route has not ended: it stopped twice at pins without access. Next is either
+  the stage with the nets near its new cells taken up before the route, or a rebuild from the global route stage
+  with a design-rule repair after each setup repair round and a full detailed route.
+- The top's whole `signoff run` has not run; drc, the function and logic groups and the project checks have not
+  run on the routed top as a whole (T16's record gives what did).
 - Flat timing on extracted wires of both levels (T15 and C10) misses setup in func at SS by 179.9 ps on
-  `scan_in[8]` into partition 2, and hold at SS by 7.9 ps into partitions 3 and 0; shift mode and FF were not run.
-- The top's scan shift simulation passes on T15's global route netlist and has not run on its final netlist;
-  power shares and the IR map still come from C08 and T10.
+  `scan_in[8]` into partition 2, on the same unbuffered wire as the worst slew failure, and hold at SS by 7.9 ps
+  into partitions 3 and 0; see T16's record for shift mode and FF.
+- The top's scan shift simulation and power shares on T15's final netlist: see T16's record.
