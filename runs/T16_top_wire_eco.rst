@@ -150,3 +150,47 @@ stage's edited database was not written. Two ways on:
 
 The second costs about three hours to a routed top and rests on stages that have run end to end; the first keeps
 T15's routes but has not yet been seen to end.
+
+The stage now writes its edited database before the detailed route (``8_wire_edited.odb``), so that the pins
+without access can be read on it.
+
+Project checks on T15's final database
+--------------------------------------
+
+Run beside the wire stage and after it was stopped, on T15's final database and views and C10's:
+
+``make flat-timing FLAT_MODES="func shift"`` (one session a mode and corner, 392 to 442 s each)::
+
+   flat_timing: func SS setup WNS -179.9 ps TNS -6740.6 ps
+   flat_timing: func SS hold WNS -7.9 ps TNS -13.4 ps
+   flat_timing: func FF hold WNS -4.3 ps TNS -24.4 ps
+   flat_timing: shift SS setup WNS 0.0 ps TNS 0.0 ps
+   flat_timing: shift SS hold WNS -7.9 ps TNS -13.4 ps
+   flat_timing: shift FF hold WNS -4.3 ps TNS -24.4 ps
+
+The func SS figures equal T15's. The worst hold at FF is sign-off's one miss
+(``u_node_crossbar.g_queue[3].u_queue.entry_data[11]`` to ``g_queue[1]``'s ``entry_data[213]`` scan input,
+-4.3 ps), then ``transform_rsp_bus`` into partition 0 (-3.9 and -3.3 ps). Setup at FF is not judged.
+
+``make scan-sim-top`` on the final netlists::
+
+   scan_shift: PASS 4 chains of traversal_partition, 11064 flops shifted
+   scan_shift: PASS 29 chains of bunting_rtu, 80987 flops shifted
+
+``make THREADS=6 power-share`` and ``make ir-map`` on C10's and T15's final databases with their extracted wires
+(the earlier figures were on T10's global route database with parasitics from placement)::
+
+   power_share: full load 91.474 mW, idle 5.680 mW, partial 42.244 mW
+   power_share: PASS idle power 6.2% of full load, limit 15%
+   power_share: PASS partial power 46.2% of full load, limit 60%
+   ir_map: PASS top VDD worst drop 10.74 mV, 1.53% of 0.7 V against 2.00%, at FILLER_1996_2953 (159.5, 572.7)
+   ir_map: PASS VDD top drop at u_partition_1 plus the partition's own, 0.88% against 3.0%
+   ir_map: PASS top VSS worst drop 12.81 mV, 1.83% of 0.7 V against 2.00%, at output47259 (163.4, 576.7)
+   ir_map: PASS VSS top drop at u_partition_2 plus the partition's own, 1.37% against 3.0%
+
+The partition's drop is unchanged (VDD 0.64%, VSS 0.59%). The pictures are ``runs/pictures/ir_top.png`` and
+``ir_partition.png`` (from ``make ir-map``).
+
+A ``signoff run --only drc -j 3`` on T15's GDS cut it into 383 windows; the first three took about two minutes
+each, which puts the check near three hours at three threads. It was stopped with those 3 windows done, to leave
+the cores to the wire stage, and judged nothing.

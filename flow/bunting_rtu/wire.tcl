@@ -332,6 +332,9 @@ puts "wire: $added cells added, $new new nets and $changed changed nets to route
 # what remains.
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build_dir/reports/8_wire_congestion.rpt -verbose
 
+# The edited database before the detailed route, for a look at where the router finds no pin access
+write_db $build_dir/8_wire_edited.odb
+
 # The detailed route keeps every other net's wires. Where it finds a pin without access (DRT-1231),
 # the nets of every pin of that cell and terminal are taken up too, as the route repair step does.
 source flow/$design/route_nets.tcl

@@ -60,22 +60,23 @@ written a database, so T15's final database is still the top's latest. The table
 | Top cells | about 17,000 | 47,713 after synthesis, 67,809 routed (taps left out) | S01 (a4d6d98), T15 (a5401da) |
 | Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C09 (0a4c5ae) |
 | SLVT share | at most 32% at each level | partition 3.93%, top 3.71%, on the final databases (`make vt-share`) | C10 (8bbbde8), T15 (a5401da) |
-| Idle power | at most 15% of full load | 6.1% (5.488 of 89.320 mW); partition routed with extracted wires, top after global route with parasitics from placement | C08 (6bfd118), T10 (6bfd118) |
-| Partial-load power | at most 60% of full load | 45.9% (41.041 mW), same netlists | C08 (6bfd118), T10 (6bfd118) |
-| Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition routed VDD 0.64%, VSS 0.59%; top VDD 1.41%, VSS 1.72% (placed grid with the 0.54 um V1 pitch); both added VDD 0.88%, VSS 1.36% ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | C08 (6bfd118), T10 (6bfd118) |
+| Idle power | at most 15% of full load | 6.2% (5.680 of 91.474 mW), on the routed final netlists and extracted wires of C10 and T15 | T16 (f555e16) |
+| Partial-load power | at most 60% of full load | 46.2% (42.244 mW), same netlists | T16 (f555e16) |
+| Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition VDD 0.64%, VSS 0.59%; top VDD 1.53%, VSS 1.83%; both added VDD 0.88%, VSS 1.37%, on the routed final databases of C10 and T15 ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | T16 (f555e16) |
 | Global route of the top | no overflow | 0 after the tree and after both repair rounds, on C10's views | T15 (a5401da) |
 | Detailed route of the partition | no violation | 0 after 1 h 6 min at 12 threads, and sign-off's routing check passes | C10 (8bbbde8) |
 | Detailed route of the top | no violation | 0 after the router's seventeenth pass, 1 h 45 min at 14 threads | T15 (a5401da) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | V01 (732b45a) |
-| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C10); all 29 on the top's global route netlist | C10 (8bbbde8), T15 (a5401da) |
+| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C10); all 29 on the top's final netlist of T15 | C10 (8bbbde8), T16 (f555e16) |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks passed); top: lock, design, bench, coverage and mutants pass; on the routed top, size, structure, equiv, rtl, lvs, crossings, placement, grid, macros, routing, power (174.1 mW), ir (0.99%), parasitics, corners, sdc, constrained and exceptions pass; electrical and clocks fail, slack is open, and drc and the whole run have not run | C10 (8bbbde8), V02 (bca7008), T15 (a5401da), T16 (5d7faa4) |
 
 Run C09 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) from C08's tree stage with the flow of
 0a4c5ae, and its views were written by the views stage of 0ff22af; C10 rebuilt it from synthesis with the same
 stage scripts at 8bbbde8 and equals it. The top's figures marked T15 come from its routed database with the flow's
-extraction (route repair step of a5401da); the power and IR figures still come from C08 and T10. The runs table is [runs/runs.rst](runs/runs.rst), and each run that
+extraction (route repair step of a5401da); the power and IR figures marked T16 come from C10's and T15's final
+databases. The runs table is [runs/runs.rst](runs/runs.rst), and each run that
 decided something has a record there.
 
 ## Repository
@@ -133,12 +134,11 @@ Each stage saves its database and reruns only when the content of its inputs cha
   without a port buffer) and clocks check (7 register clock pins over 60 ps at TT), and misses setup by 23.1 ps and
   hold by 4.3 ps at sign-off (-43.1 and -10.3 ps on the flow's extraction). The cause is long spine wires that
   global-route repair had left or unbuffered after its setup repair removed buffers. The wire ECO stage (run T16)
-  mends these nets but its detailed route has not ended: it stopped twice at pins without access. Next is either
+  buffers these nets, but its detailed route has not ended: it stopped twice at pins without access. Next is either
   the stage with the nets near its new cells taken up before the route, or a rebuild from the global route stage
   with a design-rule repair after each setup repair round and a full detailed route.
-- The top's whole `signoff run` has not run; drc, the function and logic groups and the project checks have not
-  run on the routed top as a whole (T16's record gives what did).
+- The top's whole `signoff run` has not run on the routed top, and drc has not judged its GDS (a drc run was
+  stopped with 3 of 383 windows done); T15's and T16's records give the checks that did run.
 - Flat timing on extracted wires of both levels (T15 and C10) misses setup in func at SS by 179.9 ps on
   `scan_in[8]` into partition 2, on the same unbuffered wire as the worst slew failure, and hold at SS by 7.9 ps
-  into partitions 3 and 0; see T16's record for shift mode and FF.
-- The top's scan shift simulation and power shares on T15's final netlist: see T16's record.
+  into partitions 3 and 0, and hold at FF by 4.3 ps in u_node_crossbar (both in func and shift; shift meets setup).
