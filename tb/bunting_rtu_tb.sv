@@ -423,6 +423,18 @@ module bunting_rtu_tb;
     forever #(APB_PERIOD_NS * 0.5 * 1ns) apb_pclk = ~apb_pclk;
   end
 
+  // Design assertions wait for the first reset
+  // The gate-level runs of sign-off start every register from a random value (and from all ones). The
+  // RTL's assertions judge whenever their reset register reads 0, and that register keeps its random
+  // start until the first clock edges with rst_n low have reached it through the top's and the
+  // partition's reset synchronizers; at the first edge such a start failed them. They are therefore
+  // off for the first CORE_RESET_CYCLES edges, during which power_up holds rst_n low.
+  initial begin
+    $assertoff(0);
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    $asserton(0);
+  end
+
   // Bench state at time zero
   initial begin
     rst_n                   = 1'b0;
