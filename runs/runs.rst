@@ -266,6 +266,17 @@ something.
      - 0
      - 0
      - 7585
+   * - C11
+     - partition
+     - 815e692
+     - C10's flow from synthesis on a new machine: every stage's figures equal C10's; full sign-off (flow's
+       extraction after the ECO)
+     - 12.3
+     - 0.0
+     - 4.2
+     - 0
+     - 0
+     - 7585
    * - T11
      - top
      - a43e627
@@ -418,9 +429,11 @@ Records
    T12_top_hold_delay_cells
    T13_top_route_keepout_edges
    C10_partition_rebuild
+   C11_partition_rebuild
    T14_top_route_wide_keepout
    T15_top_rebuild
    T16_top_wire_eco
+   T17_top_grt_rebuild
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks
