@@ -86,3 +86,62 @@ on the same cells but for the eight clock buffers; the cause was not traced.
 Weaknesses found on the way and left as they are: the design-rule repair of each round works on placement
 estimates, which see none of the 644 pins that the global-route estimates put over 75% of their limit; the
 70 ps clock threshold at SS is not calibrated against TT.
+
+Detailed route
+--------------
+
+The unchanged route stage ran from 08:07 at 14 threads, beside a clean-checkout CI run at the lowest priority for
+its first 54 minutes, for 2 h 12 min, with a peak of 35.8 GB (T15: 1 h 45 min, 34.6 GB). Its passes left::
+
+   47,905  15,349  14,615  2,100  525  328  236  194  172  172  136  117  83  81  81  81
+       56      56      56     38   34   33   32   32   32   32   29   29  27  27   27
+
+so the router stopped at its limit of 30 passes with 27 markers (T15 ended clean in its seventeenth). All 27 lie
+at the keep-out's two east corners (x 179.58 to 179.93 um, y 371.1 to 371.4 and 401.1 to 401.9 um), where T15's
+last markers lay too: 9 shorts, 8 metal spacing, 7 end-of-line keep-out and 3 end-of-line spacing markers, on M2
+to M5 and one M7 short along x 179.6 um. The new global route stage put 2,786 more buffers into the spine, and the
+corners that T15's router cleared late are again the last place it works on.
+
+The route repair step (``flow/bunting_rtu/route_fix.tcl``) took up the 17 signal nets that the markers name and
+started the router again on the whole database at 10:24: its passes left 919, 630, 580, 71, 67 and 67 markers
+(the taken-up nets among them), at about ten minutes a pass. It was stopped at 11:25 in its seventh pass to free
+the machine for the landing's checks, so T17 has no repaired route, no final database, GDS or views, and no sign-off run.
+
+Flavour ECO on the router's database
+------------------------------------
+
+To learn the routed timing while the repair step ran, the flavour ECO stage ran on a copy of the router's database
+(27 markers) in a folder of its own (``ECO_SOURCE=8_route_router``, 3 threads), with the flow's extraction::
+
+   eco: routed, setup slow WNS -129.0 ps TNS -9499.5 ps, hold fast WNS -30.1 ps, hold slow WNS -9.6 ps
+   eco: setup round 1, 2738 cells faster on 400 endpoints, setup slow WNS -77.2 ps TNS -526.1 ps, ...
+   eco: setup round 2, 543 cells faster on 75 endpoints, setup slow WNS -68.4 ps TNS -391.5 ps, ...
+   eco: after the ECO, setup slow WNS -68.4 ps TNS -391.5 ps, hold fast WNS -30.1 ps, hold slow WNS -9.5 ps
+
+(3,440 swaps; 70,102 cells, 25,633 buffers, SLVT 3.6%, utilization 79.0%). T15 read -124.7 ps before and
+-43.1 ps after its ECO, and hold -10.3 ps at FF after it: the new global route stage did not make the routed top
+better, and its estimates (-13.4 ps) read 115.6 ps better than extraction before the ECO. What the reports show:
+
+- Setup: the worst paths run from the reset register ``clk_reset_n`` to the output ports ``pipe0_rsp_ready``
+  (-68.4 ps), ``pipe1_rsp_ready`` (-64.0 ps), ``pipe1_req_valid`` (-63.4 ps), ``pipe2_rsp_ready`` and
+  ``pipe0_req_valid`` (-49.5 and -47.3 ps). The register's output crosses the die through eight buffers (436 ps
+  from its Q to the last gate), and its clock comes late: the leaf ``clkbuf_leaf_38_clk_regs`` adds 137.8 ps at
+  SS behind a level-2 net of 78.7 fF. T15 missed these paths by 22.5 ps.
+- Hold at FF: ``ray_in_valid`` into ``u_counter_crossing.increment[0]`` (-30.1 ps), captured behind the same
+  late leaf (100.9 ps at FF), against an input delay taken from the port reference register's early clock.
+- Slew: 78 pins over the cells' 288 ps limit at SS, the worst at 320.4 ps, on nets of 64 to 104 loads driven by
+  placement buffers of drive 5 and 6 (``place42463`` with 78 loads, ``place42608`` with 104), and the scan input
+  of ``u_node_crossbar.g_queue[3].u_queue.entry_data[980]``. T15's slew failures at the partitions' inputs are not
+  among them. The stage's design-rule repair on placement estimates saw none of these nets, as the weakness noted
+  above foresaw.
+
+Next
+----
+
+The late leaf and the reset register's fan-out cost the ready outputs and the counter crossing both setup and
+hold, so the tree stage comes first: the registers behind ``clkbuf_leaf_38_clk_regs`` need a leaf placed among
+them, and the outputs a copy of ``clk_reset_n`` near the pipe ports (an RTL change, whose reason is this report).
+The global route stage's design-rule repair should run on global-route estimates, at least for nets over 60
+loads, and its setup margin should cover the 115.6 ps that extraction reads worse than its estimates. The
+router's last markers at the keep-out's east corners came back with the spine's new buffers and need the corner
+itself mended rather than more passes.

@@ -347,6 +347,19 @@ something.
      - 115
      -
      -
+   * - T17
+     - top
+     - e88ce82
+     - rebuilt from synthesis on C11 with the two-session global route stage (design rules repaired around the
+       setup rounds, clock buffers for slow sinks; slack after its second round); detailed route stopped at its
+       limit of 30 passes with 27 markers at the keep-out's east corners; route repair stopped in its seventh pass at 67 markers;
+       flavour ECO on a copy of the router's database gave -68.4 ps setup and -30.1 ps hold at FF
+     - -13.4
+     - -24.3
+     - 6.0
+     - 0
+     - 27 (pass 30)
+     - 11023 (ECO on the router's database)
    * - V01
      - both levels
      - 005fade

@@ -39,7 +39,7 @@ partition (run C10) came out equal to C09 at every stage and signs off again wit
 T15), placed on interim views of C10's tree stage and built from its tree on C10's routed views, routes globally
 with no overflow and in detail with no violation (clean in the router's seventeenth pass, 1 h 45 min at 14
 threads). On its extracted wires the top misses setup by 43.1 ps and hold by 10.3 ps at FF after the flavour ECO,
-on wire paths that need buffers; its GDS and views exist, and its whole `signoff run` is open.
+on wire paths that need buffers; its GDS and views were written, and its whole `signoff run` did not run.
 
 Sign-off's layout and timing checks on T15's final database (run T16) pass grid, placement, macros, routing,
 power, IR, parasitics, corners, sdc, constrained and exceptions; they fail electrical (178 pins over the slew
@@ -48,14 +48,24 @@ port buffer) and clocks (7 register clock pins over 60 ps at TT), and sign-off's
 -4.3 ps hold. The crossings check passes with the corrected `[[crossing]]` entries. A wire ECO stage
 (`flow/bunting_rtu/wire.tcl`) buffers those nets on the routed database and routes only what it changes, but its
 detailed route stopped twice at pins without access and took up a fifth of the nets each time; it has not yet
-written a database, so T15's final database is still the top's latest. The table gives each target against its latest measured figure.
+written a database.
+
+Both levels were rebuilt from synthesis once more on a new machine, where T15's databases did not survive. The
+partition (run C11) equals C10 at every stage and its full `signoff run` ends in SIGNOFF PASS again. The top (run
+T17) has a new global route stage that repairs the design rules around its setup rounds and buffers slow clock
+sinks; its detailed route stopped at the router's limit of 30 passes with 27 markers at the keep-out's east
+corners (2 h 12 min at 14 threads), and its repair step was stopped in its seventh pass at 67 markers, so no routed top database,
+GDS or views exist now. A flavour ECO on a copy of the router's database reads setup -68.4 ps and hold -30.1 ps at
+FF, worse than T15: a late clock leaf and the reset register's long fan-out to the pipe ready outputs, and 78 pins
+over the slew limit on high-fanout nets of small placement buffers. The table gives each target against its
+latest measured figure.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a) |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top routed: -23.1 ps at sign-off, -43.1 ps on the flow's extraction after the ECO (missed) | C10 (8bbbde8), T15 (a5401da), T16 (5d7faa4) |
-| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top routed: -4.3 ps at FF at sign-off, -10.3 ps at FF on the flow's extraction (missed) | C10 (8bbbde8), T15 (a5401da), T16 (5d7faa4) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition routed: +8.1 ps at sign-off; flow's extraction -36.5 ps before the ECO and +12.3 ps after it; top routed: -23.1 ps at sign-off, -43.1 ps on the flow's extraction after the ECO (T15); -68.4 ps after the ECO on T17's router database with 27 markers (missed) | C11 (815e692), T15 (a5401da), T16 (5d7faa4), T17 (e88ce82) |
+| Hold at SS and FF, 8 ps | slack not negative | partition routed: +4.2 ps at sign-off; flow's extraction +4.2 ps at FF and +12.3 ps at SS after the ECO; top routed: -4.3 ps at FF at sign-off, -10.3 ps at FF on the flow's extraction (T15); -30.1 ps at FF after the ECO on T17's router database (missed) | C11 (815e692), T15 (a5401da), T16 (5d7faa4), T17 (e88ce82) |
 | Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,004 routed | C09 (0a4c5ae) |
 | Top cells | about 17,000 | 47,713 after synthesis, 67,809 routed (taps left out) | S01 (a4d6d98), T15 (a5401da) |
 | Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C09 (0a4c5ae) |
@@ -63,14 +73,14 @@ written a database, so T15's final database is still the top's latest. The table
 | Idle power | at most 15% of full load | 6.2% (5.680 of 91.474 mW), on the routed final netlists and extracted wires of C10 and T15 | T16 (f555e16) |
 | Partial-load power | at most 60% of full load | 46.2% (42.244 mW), same netlists | T16 (f555e16) |
 | Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition VDD 0.64%, VSS 0.59%; top VDD 1.53%, VSS 1.83%; both added VDD 0.88%, VSS 1.37%, on the routed final databases of C10 and T15 ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | T16 (f555e16) |
-| Global route of the top | no overflow | 0 after the tree and after both repair rounds, on C10's views | T15 (a5401da) |
+| Global route of the top | no overflow | 0 after the tree and after both repair rounds, on C10's views (T15) and on C11's with the new stage (T17) | T15 (a5401da), T17 (e88ce82) |
 | Detailed route of the partition | no violation | 0 after 1 h 6 min at 12 threads, and sign-off's routing check passes | C10 (8bbbde8) |
-| Detailed route of the top | no violation | 0 after the router's seventeenth pass, 1 h 45 min at 14 threads | T15 (a5401da) |
+| Detailed route of the top | no violation | 0 after the router's seventeenth pass, 1 h 45 min at 14 threads (T15); 27 after its thirtieth pass, 2 h 12 min, 67 when its repair step was stopped in its seventh pass (T17, missed) | T15 (a5401da), T17 (e88ce82) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | V01 (732b45a) |
 | Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C10); all 29 on the top's final netlist of T15 | C10 (8bbbde8), T16 (f555e16) |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks passed); top: lock, design, bench, coverage and mutants pass; on the routed top, size, structure, equiv, rtl, lvs, crossings, placement, grid, macros, routing, power (174.1 mW), ir (0.99%), parasitics, corners, sdc, constrained and exceptions pass; electrical and clocks fail, slack is open, and drc and the whole run have not run | C10 (8bbbde8), V02 (bca7008), T15 (a5401da), T16 (5d7faa4) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks passed, C10 and again C11); top: lock, design, bench, coverage and mutants pass; on the routed top, size, structure, equiv, rtl, lvs, crossings, placement, grid, macros, routing, power (174.1 mW), ir (0.99%), parasitics, corners, sdc, constrained and exceptions pass; electrical and clocks fail, slack is open, and drc and the whole run have not run | C10 (8bbbde8), C11 (815e692), V02 (bca7008), T15 (a5401da), T16 (5d7faa4) |
 
 Run C09 ran on the RTL of 005fade (the top's RTL is unchanged since a365539) from C08's tree stage with the flow of
 0a4c5ae, and its views were written by the views stage of 0ff22af; C10 rebuilt it from synthesis with the same
@@ -130,15 +140,16 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The top's routed database (T15) fails sign-off's electrical check (178 pins over the slew limit at SS, one input
-  without a port buffer) and clocks check (7 register clock pins over 60 ps at TT), and misses setup by 23.1 ps and
-  hold by 4.3 ps at sign-off (-43.1 and -10.3 ps on the flow's extraction). The cause is long spine wires that
-  global-route repair had left or unbuffered after its setup repair removed buffers. The wire ECO stage (run T16)
-  buffers these nets, but its detailed route has not ended: it stopped twice at pins without access. Next is either
-  the stage with the nets near its new cells taken up before the route, or a rebuild from the global route stage
-  with a design-rule repair after each setup repair round and a full detailed route.
-- The top's whole `signoff run` has not run on the routed top, and drc has not judged its GDS (a drc run was
-  stopped with 3 of 383 windows done); T15's and T16's records give the checks that did run.
-- Flat timing on extracted wires of both levels (T15 and C10) misses setup in func at SS by 179.9 ps on
-  `scan_in[8]` into partition 2, on the same unbuffered wire as the worst slew failure, and hold at SS by 7.9 ps
-  into partitions 3 and 0, and hold at FF by 4.3 ps in u_node_crossbar (both in func and shift; shift meets setup).
+- No routed top database exists: T17's detailed route stopped at the router's limit of 30 passes with 27 markers
+  at the keep-out's east corners (where T15's router ended clean late), and its repair step, which routes the marked nets again, was stopped in
+  its seventh pass at 67 markers. The corner needs mending in the route stage itself.
+- On T17's router database the flow's extraction reads setup -68.4 ps (clk_reset_n to the pipe ready and request
+  outputs, behind a clock leaf of 137.8 ps at SS) and hold -30.1 ps at FF (ray_in_valid into the counter crossing,
+  behind the same leaf), and 78 pins over the cells' 288 ps slew limit on nets of 64 to 104 loads. The global
+  route stage's estimates read 115.6 ps better than extraction. Next: mend that clock leaf in the tree stage, give
+  the pipe outputs a copy of the reset register near their ports (an RTL change with this report as its reason),
+  and run the global route stage's design-rule repair on global-route estimates (run T17).
+- The top's whole `signoff run` has not run on a routed top. On T15's final database (now gone) the drc, logic,
+  function, layout and timing groups ran in parts; electrical and clocks failed and slack missed (runs T16, T17).
+- Flat timing, scan shift, power shares and the IR map on routed netlists are T15's and C10's figures (run T16);
+  they were not rerun on T17, which has no final database.
