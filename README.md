@@ -129,7 +129,7 @@ checks. It takes hours, and every step runs even after one has failed.
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | partition stages under `build/traversal_partition/` |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, GDS and hand-off views |
 | `make place-top`, `cts-top`, `grt-top`, `final-top`, `gds-top` | top stages under `build/bunting_rtu/` |
-| `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes; with `WIRE_ECO=1` the flavour ECO reads its database, and without it the top's stages rebuild T15, since the stage's detailed route has not yet been seen to end (T16) |
+| `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes; with `WIRE_ECO=1` the flavour ECO reads its database, and without it the route stage's, since the stage's detailed route has not yet been seen to end (T16) |
 | `make bumps-top`, `grid-ir-top`, `route-top` | the bumps' feed points, early drop at the bumps, the spine cut table of the global route |
 | `make scan-sim`, `four-state` | scan shift through every chain, four-state simulation of the top |
 | `make power-share`, `ir-map` | idle and partial-load power shares, IR map at 1.25 times full load |
