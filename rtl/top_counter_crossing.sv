@@ -27,6 +27,8 @@ module top_counter_crossing (
   logic                      snapshot_clock;
   logic                      request_sync;
   logic                      acknowledge;
+  logic                      handshake;
+  logic                      discard;
   logic                      capture;
   logic                      sample_clock;
 
@@ -126,15 +128,25 @@ module top_counter_crossing (
     .q  (request_sync)
   );
 
-  assign capture = request_sync & !acknowledge;
+  assign handshake = request_sync & !acknowledge;
+
+  // Close a request left up across an APB reset without taking its sample.
+  // Its snapshot can predate the reset, which clears the acknowledge that the clk side still waits for.
+  assign capture = handshake & !discard;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_reset_n) begin
       acknowledge <= 1'b0;
-    end else if (capture) begin
-      acknowledge <= 1'b1;
-    end else if (!request_sync) begin
-      acknowledge <= 1'b0;
+      discard     <= 1'b1;
+    end else begin
+      if (handshake) begin
+        acknowledge <= 1'b1;
+      end else if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end
+      if (!request_sync) begin
+        discard <= 1'b0;
+      end
     end
   end
 

@@ -44,6 +44,14 @@ module bunting_rtu_tb;
   localparam int COUNTER_SAMPLE_CYCLES = 64;
   localparam int COUNTER_SAMPLE_APB_CYCLES = 6;
 
+  // Counter samples across APB resets: resets, reads after each, and the
+  // clk edges of node request counts kept for dating a value read back
+  localparam int COUNTER_RESETS = 30;
+  localparam int COUNTER_READS = 12;
+  localparam int COUNTER_PIPE_LATENCY = 10;
+  localparam int COUNTER_HISTORY_EDGES = 2048;
+  localparam int COUNTER_SOURCE_DEPTH = 96;
+
   // Configuration resent after rst_n, cleared mask after apb_presetn
   localparam int RESEND_APB_CYCLES = 16;
   localparam int MASK_CLEAR_APB_CYCLES = 10;
@@ -319,6 +327,23 @@ module bunting_rtu_tb;
   logic apb_checks_on;
   logic apb_access_sampled;
 
+  // Node request count at each recent clk edge, and the start of the last APB setup phase
+  logic [31:0] history_count [COUNTER_HISTORY_EDGES];
+  realtime     history_time  [COUNTER_HISTORY_EDGES];
+  longint      history_edges;
+  realtime     clk_edge_time;
+  realtime     apb_setup_time;
+
+  // Reads of NODE_VISITS after APB resets
+  int      fresh_rays;
+  int      counter_reads;
+  int      counter_zero_reads;
+  int      counter_stale_reads;
+  realtime counter_oldest_age;
+  realtime counter_widest_span;
+  realtime counter_latest_zero;
+  realtime counter_latest_zero_fall;
+
   // Previous edge, for the hold checks
   logic         held_stall [5];
   logic [287:0] held_data  [5];
@@ -523,6 +548,17 @@ module bunting_rtu_tb;
     apb_blocked        = 1'b0;
     apb_checks_on      = 1'b0;
     apb_access_sampled = 1'b0;
+    history_edges      = 0;
+    clk_edge_time      = 0;
+    apb_setup_time     = 0;
+    fresh_rays               = 0;
+    counter_reads            = 0;
+    counter_zero_reads       = 0;
+    counter_stale_reads      = 0;
+    counter_oldest_age       = 0;
+    counter_widest_span      = 0;
+    counter_latest_zero      = 0;
+    counter_latest_zero_fall = 0;
   end
 
   // Port monitor, clk domain
@@ -1099,6 +1135,27 @@ module bunting_rtu_tb;
       fail("unknown value on apb_prdata in a completed access");
   end
 
+  // Counter history
+
+  // Record the node request count since the last core reset at every clk
+  // edge. All of an edge's transfers are counted by the falling edge after it.
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(negedge clk) begin
+    int index;
+    index = int'(history_edges % longint'(COUNTER_HISTORY_EDGES));
+    history_count[index] = 32'(node_requests - base_node_requests);
+    history_time[index]  = clk_edge_time;
+    history_edges++;
+  end
+
+  // Note where each setup phase starts, sampled between edges as the access phase is
+  always @(negedge apb_pclk) begin
+    if (apb_psel && !apb_penable)
+      apb_setup_time = $realtime - APB_PERIOD_NS * 0.5 * 1ns;
+  end
+
   // Scenario steps
 
   task automatic wait_cycles(input int count);
@@ -1582,6 +1639,151 @@ module bunting_rtu_tb;
     $display("[%0d] %s rays done with results of kinds 0x%01h held", cycle, name, kinds);
   endtask
 
+  // Age limit of a counter sample at a read's setup phase
+  function automatic realtime counter_age_limit();
+    return COUNTER_SAMPLE_CYCLES * period_ns * 1ns + COUNTER_SAMPLE_APB_CYCLES * APB_PERIOD_NS * 1ns;
+  endfunction
+
+  // Queue workload rays in turn under fresh ids, so that the scene can be
+  // sent again while its first rays are still in flight
+  task automatic queue_fresh_rays(input int count);
+    for (int n = 0; n < count; n++) begin
+      logic [255:0] ray;
+      logic [159:0] expected;
+      logic [15:0]  id;
+      int           index;
+      index          = fresh_rays % scene_count;
+      id             = 16'(fresh_rays + 1);
+      ray            = scene_rays[index];
+      ray[239:224]   = id;
+      expected       = scene_expected[index];
+      expected[15:0] = id;
+      queue_ray(ray, expected);
+      fresh_rays++;
+    end
+  endtask
+
+  // Find the first and last recorded clk edges at which the node request
+  // count held a value. The count never falls, so the search runs from the
+  // newest edge back to the first one below the value. The differences are
+  // taken in 32 bits, as the counter wraps.
+  function automatic logic date_node_visits(input logic [31:0] value, output realtime first_time,
+                                            output realtime last_time);
+    longint kept;
+    logic   found;
+    kept       = history_edges < longint'(COUNTER_HISTORY_EDGES) ? history_edges : longint'(COUNTER_HISTORY_EDGES);
+    found      = 1'b0;
+    first_time = 0;
+    last_time  = 0;
+    for (longint back = 1; back <= kept; back++) begin
+      int index;
+      int distance;
+      index    = int'((history_edges - back) % longint'(COUNTER_HISTORY_EDGES));
+      distance = int'(history_count[index] - value);
+      if (distance < 0)
+        break;
+      if (distance == 0) begin
+        if (!found)
+          last_time = history_time[index];
+        first_time = history_time[index];
+        found      = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // Read NODE_VISITS back to back after an APB reset and date every value
+  // against the clk edges at which the count held it
+  task automatic read_visits_after_reset(input int reset, input realtime fall_time, input realtime rise_time);
+    realtime     limit;
+    realtime     setup_time;
+    realtime     done_time;
+    realtime     first_time;
+    realtime     last_time;
+    realtime     age;
+    realtime     last_zero;
+    realtime     first_dated;
+    realtime     oldest;
+    logic        sampled;
+    int          zeros;
+    logic [31:0] newest;
+    limit       = counter_age_limit();
+    sampled     = 1'b0;
+    zeros       = 0;
+    oldest      = 0;
+    last_zero   = 0;
+    first_dated = 0;
+    for (int read = 0; read < COUNTER_READS; read++) begin
+      logic [31:0] value;
+      apb_read(ADDRESS_NODE_VISITS, value, 1'b0);
+      setup_time = apb_setup_time;
+      done_time  = $realtime;
+      counter_reads++;
+
+      // Accept 0 until the first new sample, which is due within the age limit of the release
+      if (value == 32'h0) begin
+        zeros++;
+        counter_zero_reads++;
+        last_zero = setup_time - rise_time;
+        if (last_zero > counter_latest_zero)
+          counter_latest_zero = last_zero;
+        if (setup_time - fall_time > counter_latest_zero_fall)
+          counter_latest_zero_fall = setup_time - fall_time;
+        if (sampled)
+          fail($sformatf("NODE_VISITS read %0d after APB reset %0d gives 0 after a sample had arrived",
+                         read, reset));
+        else if (last_zero > limit)
+          fail($sformatf("NODE_VISITS read %0d after APB reset %0d gives 0, set up %0.1f ns after apb_presetn rose, limit %0.1f ns",
+                         read, reset, last_zero / 1ns, limit / 1ns));
+        continue;
+      end
+
+      // Date the value
+      if (!date_node_visits(value, first_time, last_time)) begin
+        newest = history_count[int'((history_edges - 1) % longint'(COUNTER_HISTORY_EDGES))];
+        if (int'(value - newest) > 0)
+          fail($sformatf("NODE_VISITS read %0d after APB reset %0d gives %0d, above every count so far",
+                         read, reset, value));
+        else
+          fail($sformatf("NODE_VISITS read %0d after APB reset %0d gives %0d, a count held at none of the last %0d clk edges",
+                         read, reset, value, COUNTER_HISTORY_EDGES));
+        continue;
+      end
+      age = setup_time - last_time;
+      if (!sampled)
+        first_dated = last_time - fall_time;
+      sampled = 1'b1;
+      if (age > oldest)
+        oldest = age;
+      if (age > counter_oldest_age)
+        counter_oldest_age = age;
+      if (last_time - first_time > counter_widest_span)
+        counter_widest_span = last_time - first_time;
+
+      // Refuse a sample from before the reset or beyond the age limit
+      if (last_time < fall_time) begin
+        counter_stale_reads++;
+        fail($sformatf("NODE_VISITS read %0d after APB reset %0d gives %0d, counted last at %0.1f ns, before apb_presetn fell at %0.1f ns and %0.1f ns before the read's setup phase",
+                       read, reset, value, last_time / 1ns, fall_time / 1ns, age / 1ns));
+      end else if (age > limit) begin
+        counter_stale_reads++;
+        fail($sformatf("NODE_VISITS read %0d after APB reset %0d gives %0d, counted last %0.1f ns before the read's setup phase, limit %0.1f ns",
+                       read, reset, value, age / 1ns, limit / 1ns));
+      end
+      if (first_time > done_time)
+        fail($sformatf("NODE_VISITS read %0d after APB reset %0d gives %0d, first counted %0.1f ns after the read completed",
+                       read, reset, value, (first_time - done_time) / 1ns));
+    end
+
+    // Require a new sample within the reads
+    if (!sampled) begin
+      fail($sformatf("NODE_VISITS reads 0 at all %0d reads after APB reset %0d", COUNTER_READS, reset));
+      return;
+    end
+    $display("[%0d] APB reset %0d at %0.1f ns: %0d zero reads, the last set up %0.1f ns after apb_presetn rose; first sample counted %0.1f ns after it fell; oldest %0.1f ns",
+             cycle, reset, fall_time / 1ns, zeros, last_zero / 1ns, first_dated / 1ns, oldest / 1ns);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1812,6 +2014,68 @@ module bunting_rtu_tb;
     check_counters();
   endtask
 
+  task automatic run_counter_reset_apb();
+    realtime limit;
+    realtime fall_time;
+    realtime rise_time;
+    limit = counter_age_limit();
+    load_scene("workload");
+    set_root(scene_info[0]);
+    pipe_latency_min = COUNTER_PIPE_LATENCY;
+    pipe_latency_max = COUNTER_PIPE_LATENCY;
+
+    // Fill every slot, so that node requests go out nearly every cycle
+    queue_fresh_rays(BLOCK_SLOTS + COUNTER_SOURCE_DEPTH);
+    source_enable = 1'b1;
+    while (rays_accepted < BLOCK_SLOTS)
+      @(posedge clk);
+    wait_cycles(200);
+    $display("[%0d] %0d rays in flight, %0d node requests", cycle, rays_in_flight, node_requests);
+
+    for (int reset = 0; reset < COUNTER_RESETS; reset++) begin
+      real phase;
+
+      // Pulse apb_presetn for the minimum width, at a new place in the
+      // sampling period and in the apb_pclk cycle each time
+      if (source_pending < COUNTER_SOURCE_DEPTH)
+        queue_fresh_rays(COUNTER_SOURCE_DEPTH - source_pending);
+      phase = 0.1 + 0.8 * (real'(reset) * 0.618034 - $floor(real'(reset) * 0.618034));
+      wait_cycles(20 + (reset * 41) % 67);
+      @(posedge apb_pclk);
+      #(phase * APB_PERIOD_NS * 1ns);
+      apb_presetn = 1'b0;
+      fall_time   = $realtime;
+      #(MINIMUM_APB_RESET * APB_PERIOD_NS * 1ns);
+      apb_presetn = 1'b1;
+      rise_time   = $realtime;
+
+      // Read from the first access after the release while the cleared enable mask stops dispatch
+      fork
+        begin
+          while ($realtime - rise_time < MASK_CLEAR_APB_CYCLES * APB_PERIOD_NS * 1ns)
+            @(posedge clk);
+          dispatch_stopped = 1'b1;
+        end
+        read_visits_after_reset(reset, fall_time, rise_time);
+      join
+
+      // Enable dispatch again, restarting the watchdogs of the rays that waited
+      foreach (unbound_ids[i])
+        ray_start[unbound_ids[i]] = cycle;
+      dispatch_stopped = 1'b0;
+      apb_write(ADDRESS_ENABLE, ENABLE_RESET, 1'b0);
+      wait_config_done();
+    end
+
+    // Drain, then check that no APB reset touched the counters
+    wait_drained(DRAIN_LIMIT_CYCLES);
+    check_counters();
+    $display("[%0d] counter samples over %0d APB resets: %0d reads, %0d zero, %0d stale, oldest %0.1f ns, limit %0.1f ns; widest dating %0.1f ns; last zero read set up %0.1f ns after apb_presetn rose, %0.1f ns after it fell",
+             cycle, COUNTER_RESETS, counter_reads, counter_zero_reads, counter_stale_reads,
+             counter_oldest_age / 1ns, limit / 1ns, counter_widest_span / 1ns,
+             counter_latest_zero / 1ns, counter_latest_zero_fall / 1ns);
+  endtask
+
   task automatic run_apb();
     logic [31:0] value;
 
@@ -1980,19 +2244,22 @@ module bunting_rtu_tb;
 
     power_up();
     case (test_name)
-      "workload":    run_workload();
-      "idle":        run_idle();
-      "partial":     run_partial();
-      "stalls":      run_stalls();
-      "restart":     run_restart();
-      "instances":   run_instances();
-      "closer_hits": run_closer_hits();
-      "bursts":      run_bursts();
-      "reset_core":  run_reset_core();
-      "reset_apb":   run_reset_apb();
-      "apb":         run_apb();
-      "stray":       run_stray();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":          run_workload();
+      "idle":              run_idle();
+      "partial":           run_partial();
+      "stalls":            run_stalls();
+      "restart":           run_restart();
+      "instances":         run_instances();
+      "closer_hits":       run_closer_hits();
+      "bursts":            run_bursts();
+      "reset_core":        run_reset_core();
+      "reset_apb": begin
+        run_reset_apb();
+        run_counter_reset_apb();
+      end
+      "apb":               run_apb();
+      "stray":             run_stray();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Close the run
