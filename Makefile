@@ -60,16 +60,14 @@ endef
 # Kit run-time copies
 KIT_STAMP := $(KIT)/lib/.copied
 
-$(KIT_STAMP):
+$(KIT_STAMP): scripts/sram_corner_lib.py
 	@mkdir -p $(KIT)/lib
 	@for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_{SS,FF,TT}_*; do \
 	  name=$$(basename $$file .gz); \
 	  if [[ $$file == *.gz ]]; then gunzip -c $$file > $(KIT)/lib/$$name; else cp $$file $(KIT)/lib/$$name; fi; \
 	done
-	@# Give each corner its own copy of the typical-only SRAM views, so that both corners hold them
-	@for macro in fakeram7_64x256 fakeram_256x64; do for corner in SS FF TT; do \
-	  sed "s/^library *( *$$macro *)/library($${macro}_$$corner)/" $(PLATFORM)/lib/NLDM/$$macro.lib > $(KIT)/lib/$${macro}_$$corner.lib; \
-	done; done
+	@# Scale the typical-only SRAM views to each corner by the kit's own flop delay ratios
+	@$(PYTHON_EXE) scripts/sram_corner_lib.py --kit $(PLATFORM)/lib/NLDM --out $(KIT)/lib
 	@echo "kit: Liberty copies in $(KIT)/lib"
 	@touch $@
 

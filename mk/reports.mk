@@ -10,7 +10,7 @@ latest_db = $(or $(firstword $(wildcard $(addprefix $(1)/,9_final.odb 8_route.od
 REPORT_PARTITION_DB ?= $(call latest_db,$(PARTITION_BUILD))
 REPORT_TOP_DB ?= $(call latest_db,$(TOP_REPORT_BUILD))
 
-.PHONY: vt-share clock-report flat-timing
+.PHONY: vt-share clock-report flat-timing sram-paths
 
 # SLVT share at each level
 # A session that ends with an error and no verdict of its own gets a FAIL line.
@@ -23,6 +23,16 @@ vt-share:
 	  grep "^vt_share:" $$log | tee -a $(REPORTS)/vt_share.txt; \
 	done; \
 	! grep -q "vt_share: FAIL" $(REPORTS)/vt_share.txt
+
+# Slack of the partition's SRAM read and write paths, on extracted wires once the final database exists
+sram-paths:
+	@mkdir -p $(REPORTS)
+	@db=$(REPORT_PARTITION_DB); spef=""; \
+	  if [[ $$db == */9_final.odb && -f $(PARTITION_BUILD)/9_final.spef ]]; then spef=$(PARTITION_BUILD)/9_final.spef; fi; \
+	  DESIGN=traversal_partition OUT_DIR=$(REPORTS)/sram SDC_FILES=flow/traversal_partition/func.sdc SRAM_DB=$$db SRAM_SPEF=$$spef \
+	    $(REPORT_OPENROAD) scripts/sram_paths.tcl > $(REPORTS)/sram_paths.log 2>&1 \
+	    || { grep "^sram_paths:" $(REPORTS)/sram_paths.log; echo "sram_paths: FAIL  session on $$db ended with an error"; exit 1; }
+	@grep "^sram_paths:" $(REPORTS)/sram_paths.log | tee $(REPORTS)/sram_paths.txt
 
 # Utilization, insertion delay and skew at each level and corner
 clock-report:

@@ -7,14 +7,17 @@ synth = "build/traversal_partition/1_synth.v"
 odb = "build/traversal_partition/9_final.odb"
 gds = "build/traversal_partition/final.gds"
 
-# Ray stores and stack banks, with the project's own models
+# Ray stores and stack banks, with the project's own models and the corner views that the kit rule scales
+# from their typical view
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+lib = { slow = "build/kit/lib/fakeram7_64x256_SS.lib", typical = "build/kit/lib/fakeram7_64x256_TT.lib", fast = "build/kit/lib/fakeram7_64x256_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+lib = { slow = "build/kit/lib/fakeram_256x64_SS.lib", typical = "build/kit/lib/fakeram_256x64_TT.lib", fast = "build/kit/lib/fakeram_256x64_FF.lib" }
 
 # Timing modes
 [[mode]]

@@ -20,7 +20,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Typical-only SRAM views
-# Derate the fakeram macros by 10%, because their Liberty has a typical corner only.
+# The fakeram macros have a typical view only. Their SS and FF views are that view scaled by the kit's
+# own flop ratios (DFFHQNx1 clock to output, TT to SS x1.52 and TT to FF x0.71, checks x1.52 at SS
+# and never below typical), so derate them by 10% on top, since the scaling is an estimate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
