@@ -75,8 +75,23 @@ dict with pdn_m7_partition {
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.234
 
-# Build the grid
+# Build the grid, with its straps held a micron clear of the keep-out
+# pdngen ends the M5 and M6 straps at the keep-out's obstructions, 0.17 um off its edge, and the M7
+# strap that runs beside the east edge took V6 arrays on their ends there. The detailed router's
+# last markers lay at those corners, in the gap between the keep-out and the strap ends. Larger
+# obstructions of the same layers stand in for the keep-out's while pdngen runs.
+set strap_clearance [ord::microns_to_dbu 1.0]
+set clearance_obstructions {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend clearance_obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+    [expr {[$box xMin] - $strap_clearance}] [expr {[$box yMin] - $strap_clearance}] \
+    [expr {[$box xMax] + $strap_clearance}] [expr {[$box yMax] + $strap_clearance}]]
+}
 pdngen
+foreach obstruction $clearance_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Clip the M9 straps and their pins, which pdngen carries 9 nm past the die's edge, back to the die
 set die_box [$block getDieArea]
