@@ -462,7 +462,9 @@ them exactly. The partition and slot in the tag are the only fields that depend 
    * - Stray response
      - A node result or transform response whose tag has no request of that kind outstanding is taken, dropped and
        counted in ``STRAY_RESPONSES``. This includes a tag that names partition 6 or 7, a slot number of ``SLOTS`` or
-       more, or a partition that is disabled or holds no ray. No hit word changes.
+       more, or a partition that is disabled or holds no ray. No hit word changes. A response is judged when its
+       partition takes it, so one that waits in the block until its slot has issued a new request of that kind is
+       taken as that request's result.
 
 
 APB registers
@@ -553,7 +555,8 @@ not. A read returns a sample in which all four counters were taken at one ``clk`
 
 Two exceptions apply. During ``rst_n`` and until the first sample after it arrives, a read returns the last sample taken
 before the reset. The first sample after the reset starts from zero. After ``apb_presetn`` a read returns 0 until the
-first new sample arrives, within the same bound.
+first sample taken after ``apb_presetn`` fell arrives, at most 64 ``clk`` cycles plus 6 ``apb_pclk`` cycles after
+``apb_presetn`` rises.
 
 
 Resets
@@ -584,7 +587,8 @@ not show.
        ``rst_n`` rises
      - Unchanged, because nothing crosses while the APB domain is in reset
      - Falls within 10 ``apb_pclk`` cycles of ``apb_presetn`` rising, when the cleared enable mask arrives, and stays 0
-       until you write ``ENABLE``. If the core is waiting for its configuration, the register values arrive instead.
+       until a later write of ``ENABLE`` or ``TLAS_ROOT`` sends the ``ENABLE`` register. If the core is waiting for
+       its configuration, the register values arrive instead.
    * - ``hit_out_valid``, ``pipeK_req_valid``, ``transform_req_valid``
      - 0
      - 0 until a new ray produces traffic
@@ -597,8 +601,8 @@ not show.
      - Unchanged
    * - APB
      - Accesses complete normally. ``STATUS[0]`` reads 1.
-     - ``STATUS[0]`` falls within 3 ``apb_pclk`` cycles. ``STATUS[2]`` reads 1 until the resent configuration is in
-       use.
+     - ``STATUS[0]`` falls within 3 ``apb_pclk`` cycles. ``STATUS[2]`` reads 1 from at most 3 ``apb_pclk`` cycles
+       after ``rst_n`` falls until the resent configuration is in use.
      - ``apb_pready`` is 0 in an access phase, and no register changes.
      - ``apb_pready`` is 0 in the first cycle after the synchronizer releases. Registers and counter samples at their
        reset values. ``STATUS[2]`` reads 1 until the cleared enable mask has crossed.
@@ -608,7 +612,8 @@ them. The APB registers keep their values. A configuration transfer that started
 and never delivers its values. The APB domain then starts a fresh transfer from its current registers, and
 ``ray_in_ready`` stays low until that transfer has arrived. ``apb_presetn`` alone leaves the rays in flight to finish on
 their own root and return their hit words. The first configuration transfer after it carries a cleared enable mask and
-no root, unless you have written ``ENABLE`` by then, so the clk-domain root does not change. If the core is still
+no root, unless ``ENABLE`` was written before that transfer started, which is as soon as the previous handshake has
+closed. A later write follows in the next transfer. The clk-domain root therefore does not change. If the core is still
 waiting for its configuration after ``rst_n``, the transfer carries the register values instead. A ray that was accepted
 but not yet dispatched waits until a partition is enabled again. After both resets together, the block sends the reset
 values of ``ENABLE`` and ``TLAS_ROOT`` to the clk domain, so write ``TLAS_ROOT`` before you send rays.
@@ -632,7 +637,8 @@ Access in the first cycle after a reset
      - ``apb_pready`` stays 0 until one cycle after the synchronizer releases, then the access completes with its normal
        effect. A read returns the reset value.
    * - An APB access in the first ``apb_pclk`` cycle after ``rst_n`` rises
-     - Completes normally. ``STATUS[2]`` reads 1 until the resent configuration is in use.
+     - Completes normally. ``STATUS[2]`` reads 1 from at most 3 ``apb_pclk`` cycles after ``rst_n`` falls until the
+       resent configuration is in use.
    * - A write to ``ENABLE`` or ``TLAS_ROOT`` while ``rst_n`` is low
      - The register changes, and the value is sent with the configuration after the reset
 
@@ -685,14 +691,14 @@ a testbench must accept any order.
        order is free.
    * - A response whose tag names a partition above 5, a slot with no request of that kind outstanding, a slot
        number of ``SLOTS`` or more, or a partition that is disabled or holds no ray
-     - Taken, dropped and counted in ``STRAY_RESPONSES``.
+     - Taken, dropped and counted in ``STRAY_RESPONSES``, judged when its partition takes it (see `Results`_).
 
 
 Partition ports
 ===============
 
 Every partition port is on ``clk`` and registered inside the partition. The top registers each one again at the far end
-of the spine. Each signal port has an outside delay of 850 ps, which leaves 184 ps inside the partition. Credit and
+of the spine. Each signal port has an outside delay of 800 ps, which leaves 234.67 ps inside the partition. Credit and
 accept links are described in the specification, section Internal links.
 
 .. list-table::

@@ -539,8 +539,9 @@ A request raised before or during ``rst_n`` carries a message that was loaded ea
 on a second line that crosses beside the request. The APB domain then starts a fresh transfer loaded from its
 current registers, so a stale message is never delivered. ``ray_in_ready`` stays low until that transfer has arrived.
 
-After ``apb_presetn`` the APB domain sends one message with a cleared mask and no root, unless ``ENABLE`` is written
-first or the core is waiting for its configuration. In those cases the register values go. At power-on the core
+After ``apb_presetn`` the APB domain sends one message with a cleared mask and no root, unless ``ENABLE`` was written
+before that transfer started, which is as soon as the previous handshake has closed, or the core is waiting for its
+configuration. In those cases the register values go. A later write follows in the next transfer. At power-on the core
 therefore gets the registers' reset values, mask 0x3F and root 0. Each side of the handshake is reset by its own
 domain, and the handshake recovers from a reset of either domain alone.
 
@@ -550,13 +551,16 @@ Status and counters
 ``STATUS[0]`` is ``rst_n`` after the top's synchronizer, brought to ``apb_pclk`` through a two-flop synchronizer, so a
 reset pulse shorter than one ``apb_pclk`` period may not show. ``STATUS[1]`` is high from a ``TLAS_ROOT`` write, or from
 a resend that carries the root, until that root is applied in the clk domain. ``STATUS[2]`` is high while writes wait to
-be sent, a message is in flight or the core waits for its configuration.
+be sent, a message is in flight or the core waits for its configuration. After ``rst_n`` it reads 1 from at most 3
+``apb_pclk`` cycles after ``rst_n`` falls until the resent configuration is in use.
 
 The counters count in the clk domain, and ``rst_n`` clears them. ``NODE_VISITS`` counts transfers at the pipe request
 ports, and ``STRAY_RESPONSES`` counts the partitions' ``stray_response`` pulses and the words that the top drops because
 their tag names partition 6 or 7 or a partition that holds no ray. All four are sampled at one clock edge every 64
 ``clk`` cycles once the previous sample has crossed, and the sample crosses to the APB domain with the same kind of
-handshake. The APB copies read 0 after ``apb_presetn`` until the first sample arrives.
+handshake. The APB copies read 0 after ``apb_presetn`` until the first sample taken after ``apb_presetn`` fell arrives.
+A request that is still up when the APB domain leaves reset is acknowledged without loading its sample, because its
+snapshot can be older than the reset.
 
 
 Internal links
@@ -694,10 +698,10 @@ have arrived, because otherwise the clk domain would run with a configuration th
 
 ``apb_presetn`` alone returns the APB registers and counter samples to their reset values. While the APB domain is in
 reset nothing crosses, and the clk domain keeps its mask and root. Once the APB domain leaves reset, its first message
-carries a cleared enable mask and no root, unless you have written ``ENABLE`` by then or the core is waiting for its
-configuration. Dispatch stops, and the rays in flight finish on the root they started with and return their hit words.
-The clk-domain root stays, because the reset value of ``TLAS_ROOT`` is not a tree. Dispatch resumes when you write
-``ENABLE``.
+carries a cleared enable mask and no root, unless ``ENABLE`` was written before that message started or the core is
+waiting for its configuration. Dispatch stops, and the rays in flight finish on the root they started with and return
+their hit words. The clk-domain root stays, because the reset value of ``TLAS_ROOT`` is not a tree. Dispatch resumes
+when a write of ``ENABLE`` or ``TLAS_ROOT`` sends the ``ENABLE`` register.
 
 Clock gating
 ------------
@@ -836,6 +840,16 @@ Each data input of a partition takes an edge of at most 80 ps, at every corner. 
 each input one setup and one hold figure; its setup figures are found at an 80 ps edge and its hold figures at a
 sharp one, so both are safe for any edge within the limit, and the model carries the limit on each input pin, where
 the top's repair and sign-off read it. The same holds for the top's own views.
+
+The SRAM macros come with a typical view only (TT, 0.7 V, 25 C). Their SS and FF views are that view scaled by the
+kit's own flop, ``DFFHQNx1_ASAP7_75t_R``, whose clock-to-output at a sharp clock and light load is 1.52 times its
+typical figure at SS and 0.71 times at FF (the larger of rise and fall at SS, the smaller at FF). Every delay of a
+macro scales by that factor and its output transition by the flop's, 1.63 and 0.69. Its setup and hold checks scale by
+1.52 at SS and keep their typical 50 ps at FF, so no check gets easier. A clock-to-output of 218 ps is then 331 ps at
+SS and 155 ps at FF. On top of the scaling the macros carry a 10% derate, early and late, in place of the 5% of other
+cells. The scaling is an estimate, so every slack of a path that starts or ends at a macro, and every figure built on
+the partition's timing, rests on estimated SRAM views. ``scripts/sram_corner_lib.py`` writes the views from the kit's
+files, and ``make sram-paths`` reports the slack of each macro's read and write paths.
 
 Clock domain crossings are bounded by a maximum delay of one ``clk`` period with no hold check. Each such exception
 carries its reason in the constraints.
