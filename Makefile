@@ -254,7 +254,7 @@ signoff-top: signoff-partition
 
 # Rebuild every level to GDS, run the sign-off command at each, then the project's own checks
 # Every step runs even after one fails, and the target fails at the end if any step did.
-SIGNOFF_STEPS := signoff-top scan-sim four-state vt-share clock-report flat-timing power-share ir-map
+SIGNOFF_STEPS := signoff-top check-floorplan-top-final scan-sim four-state vt-share clock-report flat-timing power-share ir-map
 
 signoff:
 	@failed=""; \
@@ -271,9 +271,10 @@ signoff-design:
 # Continuous integration
 # The design description, bench, coverage and mutants at both levels, the partition's flow through
 # global placement with its checks, and the early sign-off of both levels, as four groups side by
-# side with three threads each.
+# side with three threads each. The top's floorplan and grid with their check follow the partition
+# and top groups.
 ci: kit
-	$(MAKE) -j 4 --output-sync=line THREADS=3 ci-function-top ci-function-partition ci-partition ci-top
+	$(MAKE) -j 4 --output-sync=line THREADS=3 ci-function-top ci-function-partition ci-partition ci-top ci-floorplan-top
 
 ci-function: ci-function-top ci-function-partition
 

@@ -10,7 +10,7 @@ export PARTITION_LIB_FF ?= build/traversal_partition/traversal_partition_FF.lib
 export PARTITION_LIB_TT ?= build/traversal_partition/traversal_partition_TT.lib
 
 .PHONY: wire floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
-	partition-views-interim
+	partition-views-interim check-floorplan-top check-floorplan-top-final ci-floorplan-top
 
 # Interim partition views from a placed or globally routed partition, until its routed views exist
 # Point the top at them with PARTITION_LEF, PARTITION_LIB_SS and PARTITION_LIB_FF. Every figure that
@@ -59,6 +59,32 @@ grid-ir-top:
 
 route-top:
 	$(MAKE) DESIGN=$(TOP_DESIGN) $(TOP_BUILD)/reports/cut_table.txt
+
+# Floorplan and scan check of the top, on its latest placed database unless CHECK_DB names another
+CHECK_DB ?= $(or $(firstword $(wildcard $(addprefix $(TOP_BUILD)/,9_final.odb 8_eco.odb 8_route.odb 8_grt.odb 7_cts.odb 6_place.odb 5_gpl.odb))),$(TOP_BUILD)/6_place.odb)
+
+check-floorplan-top:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan_top.tcl
+
+check-floorplan-top-final:
+	CHECK_DB=$(TOP_BUILD)/9_final.odb $(OPENROAD) scripts/check_floorplan_top.tcl
+
+# Top floorplan and grid in CI, with their floorplan check
+# CI has no routed partition, so the top is built on interim views of the partition's global
+# placement. It builds in a folder of its own, so that a working copy's own top stages and interim
+# views stay as they are, and takes the top's netlist with its hash, so that synthesis does not run
+# again. It reads the partition's global placement and the top's synthesis, so it follows those groups.
+CI_TOP := build/ci/$(TOP_DESIGN)
+CI_INTERIM := build/ci/partition_interim
+
+ci-floorplan-top: ci-partition ci-top
+	$(MAKE) partition-views-interim INTERIM=$(CI_INTERIM) PARTITION_SOURCE_DB=build/traversal_partition/5_gpl.odb
+	@mkdir -p $(CI_TOP)
+	cp -p $(TOP_BUILD)/1_synth.hash $(TOP_BUILD)/1_synth.v $(CI_TOP)/
+	$(MAKE) DESIGN=$(TOP_DESIGN) BUILD=$(CI_TOP) PARTITION_LEF=$(CI_INTERIM)/traversal_partition.lef \
+	  PARTITION_LIB_SS=$(CI_INTERIM)/traversal_partition_SS.lib PARTITION_LIB_FF=$(CI_INTERIM)/traversal_partition_FF.lib pdn
+	CHECK_DB=$(CI_TOP)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan_top.tcl
+	CHECK_DB=$(CI_TOP)/3_pdn.odb $(OPENROAD) scripts/check_floorplan_top.tcl
 
 ifeq ($(DESIGN),$(TOP_DESIGN))
 
