@@ -54,7 +54,7 @@ define run
 	  echo "run: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: FORCE kit synth floorplan pdn scan gpl place cts grt route eco hold final gds views picture ci ci-function ci-function-top ci-function-partition ci-partition ci-top ci-flow check-floorplan \
+.PHONY: FORCE kit synth floorplan pdn scan gpl place cts grt route eco final gds views picture ci ci-function ci-function-top ci-function-partition ci-partition ci-top ci-flow check-floorplan \
 	check-floorplan-gpl early early-gpl early-top signoff-design signoff-partition signoff-top signoff synth-top clean-design
 
 # Kit run-time copies
@@ -171,19 +171,9 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
 
 eco: $(BUILD)/8_eco.odb
 
-# 8 Hold ECO on the extracted wires: delay cells on the endpoints that the flavour ECO left under its margin
-$(BUILD)/8_hold.hash: FORCE $(BUILD)/8_eco.odb
-	$(call hash,$(BUILD)/8_eco.odb $(COMMON) $(LIB)/hold_eco.tcl $(LIB)/route_nets.tcl $(LIB)/extract.tcl $(DESIGN_DIR)/clock.tcl $(SDC))
-
-$(BUILD)/8_hold.odb: $(BUILD)/8_hold.hash
-	$(call run,8_hold,HOLD_LOG=$(LOGS)/8_hold.log $(OPENROAD) $(LIB)/hold_eco.tcl)
-	@grep "^hold: " $(LOGS)/8_hold.log
-
-hold: $(BUILD)/8_hold.odb
-
 # 9 Fill, final database and exchange files
-$(BUILD)/9_final.hash: FORCE $(BUILD)/8_hold.odb
-	$(call hash,$(BUILD)/8_hold.odb $(COMMON) $(LIB)/finish.tcl $(LIB)/report.tcl $(SDC))
+$(BUILD)/9_final.hash: FORCE $(BUILD)/8_eco.odb
+	$(call hash,$(BUILD)/8_eco.odb $(COMMON) $(LIB)/finish.tcl $(LIB)/report.tcl $(SDC))
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.hash
 	$(call run,9_final,$(OPENROAD) $(LIB)/finish.tcl)

@@ -96,7 +96,7 @@ FLOORPLAN_INPUTS := $(BUILD)/partition_lef.sha256
 PDN_INPUTS := $(TOP_FLOW)/pdn.tcl
 CTS_INPUTS := $(TOP_FLOW)/cts.tcl
 GRT_INPUTS := $(TOP_FLOW)/grt.tcl
-ROUTE_INPUTS := $(BUILD)/8_route_router.odb $(TOP_FLOW)/route_fix.tcl $(LIB)/route_nets.tcl
+ROUTE_INPUTS := $(BUILD)/8_route_router.odb $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/route_nets.tcl
 ECO_INPUTS := $(BUILD)/partition_libs.sha256
 
 # Digest the partition's views without their paths
@@ -148,7 +148,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.hash
 # Wire ECO on the routed top: the nets that break the slew limit or slow setup on extracted wires
 # get buffers, and only the nets that it changes are routed again. The flavour ECO reads its database.
 $(BUILD)/8_wire.hash: FORCE $(BUILD)/8_route.odb $(BUILD)/partition_libs.sha256
-	$(call hash,$(BUILD)/8_route.odb $(COMMON) $(TOP_FLOW)/wire.tcl $(LIB)/route_nets.tcl $(TOP_FLOW)/clock.tcl $(LIB)/extract.tcl $(SDC) $(BUILD)/partition_libs.sha256)
+	$(call hash,$(BUILD)/8_route.odb $(COMMON) $(TOP_FLOW)/wire.tcl $(TOP_FLOW)/route_nets.tcl $(TOP_FLOW)/clock.tcl $(LIB)/extract.tcl $(SDC) $(BUILD)/partition_libs.sha256)
 
 $(BUILD)/8_wire.odb: $(BUILD)/8_wire.hash
 	$(call run,8_wire,WIRE_LOG=$(LOGS)/8_wire.log $(OPENROAD) $(TOP_FLOW)/wire.tcl)

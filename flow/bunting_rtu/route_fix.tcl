@@ -13,7 +13,7 @@ load_stage $build_dir/8_route_router.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-source flow/lib/route_nets.tcl
+source flow/$design/route_nets.tcl
 
 lassign [marked_nets $build_dir/reports/8_route_router_drc.rpt] markers nets
 puts "route_fix: $markers violations in the routed design, on [dict size $nets] signal nets"

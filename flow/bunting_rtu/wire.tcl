@@ -337,7 +337,7 @@ write_db $build_dir/8_wire_edited.odb
 
 # The detailed route keeps every other net's wires. Where it finds a pin without access (DRT-1231),
 # the nets of every pin of that cell and terminal are taken up too, as the route repair step does.
-source flow/lib/route_nets.tcl
+source flow/$design/route_nets.tcl
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/8_wire_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
     break

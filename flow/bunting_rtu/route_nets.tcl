@@ -1,7 +1,6 @@
-# Procedures of the routing steps on a routed database
-# The top's route repair step, its wire ECO and the hold ECO read the router's markers and take up
-# the nets of pins that the router finds no access to. Each needs the database's block in the
-# global variable block.
+# Procedures of the routing steps on a routed top
+# The route repair step and the wire ECO read the router's markers and take up the nets of pins that
+# the router finds no access to. Both need the database's block in the global variable block.
 
 # Collect the nets that the router's markers name
 # Power nets keep their straps, and a marker between a net and the keep-out's obstruction names
