@@ -277,6 +277,17 @@ something.
      - 0
      - 0
      - 7585
+   * - C12
+     - partition
+     - db122b9
+     - C11's flow from synthesis on SRAM views scaled to SS and FF by the kit's flop ratios: detailed route clean,
+       flavour ECO, final database, GDS and views; full sign-off open on hold (flow's extraction after the ECO)
+     - 5.4
+     - 0.0
+     - -4.3 (-12.1 at SS)
+     - 0
+     - 0
+     - 7595
    * - T11
      - top
      - a43e627
@@ -360,6 +371,18 @@ something.
      - 0
      - 27 (pass 30)
      - 11023 (ECO on the router's database)
+   * - T18
+     - top
+     - ba04ad3
+     - rebuilt from synthesis on the mended counter crossing and the grid held clear of the keep-out, on interim
+       views of C12's tree stage: place stage and tree (slack after the tree's repair); global route stopped with
+       overflow after 18 extra iterations
+     - -225.9
+     - -195062.3
+     - 0.0
+     - overflow
+     -
+     - 12272 (tree stage)
    * - V01
      - both levels
      - 005fade
@@ -447,6 +470,8 @@ Records
    T15_top_rebuild
    T16_top_wire_eco
    T17_top_grt_rebuild
+   C12_partition_sram_views
+   T18_top_counter_mend
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks
