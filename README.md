@@ -59,8 +59,8 @@ table are therefore those of T15 to T17, on the RTL before the mend and on the t
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | 7954e7b |
 | Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C12, 11,064 flops); all 29 on the top's final netlist of T15 | C12 (db122b9), T16 (f555e16) |
-| Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T18's global placement; not yet run on a routed top | C12 (db122b9), T18 (ba04ad3) |
-| Sign-off | SIGNOFF PASS at both levels | partition: 26 checks pass on C12, slack is open on the hold miss and clocks fail on 9 pins at TT (not signed off; C10 and C11 passed on the typical SRAM view); top: lock, design, bench, coverage and mutants pass in CI at 1acfc76; the routed top's groups ran on T15 only (electrical and clocks failed, slack open) | C12 (db122b9), T16 (5d7faa4) |
+| Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T18's tree stage database; not yet run on a routed top | C12 (db122b9), T18 (ba04ad3) |
+| Sign-off | SIGNOFF PASS at both levels | partition: 26 checks pass on C12, slack is open on the hold miss and clocks fail on 9 pins at TT (not signed off; C10 and C11 passed on the typical SRAM view); top: lock, design, bench, coverage and mutants pass in CI at 7521cab; the routed top's groups ran on T15 only (electrical and clocks failed, slack open) | C12 (db122b9), T16 (5d7faa4) |
 
 The runs table is [runs/runs.rst](runs/runs.rst), and each run that decided something has a record there.
 
