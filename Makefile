@@ -39,7 +39,7 @@ SDC := $(DESIGN_DIR)/func.sdc
 export SDC_FILES := $(SDC)
 
 # Refresh a stage's hash file only when its inputs' content or settings change
-# A design's own stage inputs (FLOORPLAN_INPUTS, PDN_INPUTS, CTS_INPUTS, GRT_INPUTS, ECO_INPUTS) join
+# A design's own stage inputs (FLOORPLAN_INPUTS, PDN_INPUTS, PLACE_INPUTS, CTS_INPUTS, GRT_INPUTS, ECO_INPUTS) join
 # the hashes too, so that a fresh checkout's file dates never rerun a stage.
 define hash
 	@mkdir -p $(@D) $(LOGS)
@@ -54,7 +54,7 @@ define run
 	  echo "run: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: FORCE kit synth floorplan pdn scan gpl place cts grt route eco final gds views picture ci ci-function ci-function-top ci-function-partition ci-partition ci-top ci-flow check-floorplan \
+.PHONY: FORCE kit synth floorplan pdn scan gpl place cts grt route eco hold final gds views picture ci ci-function ci-function-top ci-function-partition ci-partition ci-top ci-flow check-floorplan \
 	check-floorplan-gpl early early-gpl early-top signoff-design signoff-partition signoff-top signoff synth-top clean-design
 
 # Kit run-time copies
@@ -113,7 +113,7 @@ scan: $(BUILD)/4_scan.odb
 
 # 5 Global placement and scan chains
 $(BUILD)/5_gpl.hash: FORCE $(BUILD)/4_scan.odb
-	$(call hash,$(BUILD)/4_scan.odb $(COMMON) $(LIB)/place.tcl $(LIB)/scan_stitch.tcl $(DESIGN_DIR)/clock.tcl $(SDC))
+	$(call hash,$(BUILD)/4_scan.odb $(COMMON) $(LIB)/place.tcl $(LIB)/scan_stitch.tcl $(DESIGN_DIR)/clock.tcl $(SDC) $(PLACE_INPUTS))
 
 $(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.hash
 	$(call run,5_gpl,$(OPENROAD) $(LIB)/place.tcl)
@@ -171,9 +171,20 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
 
 eco: $(BUILD)/8_eco.odb
 
+# 8 Hold and clock leaf ECO on the extracted wires: delay cells on the endpoints under the hold margin,
+# leaf drivers moved to their registers, and a detailed route of only the nets that change
+$(BUILD)/8_hold.hash: FORCE $(BUILD)/8_eco.odb
+	$(call hash,$(BUILD)/8_eco.odb $(COMMON) $(LIB)/hold_eco.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(DESIGN_DIR)/clock.tcl $(SDC))
+
+$(BUILD)/8_hold.odb: $(BUILD)/8_hold.hash
+	$(call run,8_hold,HOLD_LOG=$(LOGS)/8_hold.log $(OPENROAD) $(LIB)/hold_eco.tcl)
+	@grep "^hold: " $(LOGS)/8_hold.log
+
+hold: $(BUILD)/8_hold.odb
+
 # 9 Fill, final database and exchange files
-$(BUILD)/9_final.hash: FORCE $(BUILD)/8_eco.odb
-	$(call hash,$(BUILD)/8_eco.odb $(COMMON) $(LIB)/finish.tcl $(LIB)/report.tcl $(SDC))
+$(BUILD)/9_final.hash: FORCE $(BUILD)/8_hold.odb
+	$(call hash,$(BUILD)/8_hold.odb $(COMMON) $(LIB)/finish.tcl $(LIB)/report.tcl $(SDC))
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.hash
 	$(call run,9_final,$(OPENROAD) $(LIB)/finish.tcl)

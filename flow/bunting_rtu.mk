@@ -94,6 +94,7 @@ ifeq ($(DESIGN),$(TOP_DESIGN))
 # ECO and every later stage time the top on the current views.
 FLOORPLAN_INPUTS := $(BUILD)/partition_lef.sha256
 PDN_INPUTS := $(TOP_FLOW)/pdn.tcl
+PLACE_INPUTS := $(TOP_FLOW)/place.tcl $(TOP_FLOW)/fence.tcl
 CTS_INPUTS := $(TOP_FLOW)/cts.tcl
 GRT_INPUTS := $(TOP_FLOW)/grt.tcl
 ROUTE_INPUTS := $(BUILD)/8_route_router.odb $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/route_nets.tcl
@@ -116,6 +117,11 @@ $(BUILD)/8_eco.hash: $(BUILD)/partition_libs.sha256
 # The top's grid reaches M9 and its bumps, so it has a stage script of its own
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.hash
 	$(call run,3_pdn,$(OPENROAD) $(TOP_FLOW)/pdn.tcl)
+
+# Its global placement fences the result return
+$(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.hash
+	$(call run,5_gpl,$(OPENROAD) $(TOP_FLOW)/place.tcl)
+	@grep "^fence: " $(LOGS)/5_gpl.log
 
 # The top hangs its partitions on its register tree, so its tree stage has a script of its own too
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash
