@@ -1018,7 +1018,11 @@ The spine and the channels are the nearest multiples of the top's track pitches 
 M4 and M6 pins on the top's tracks. The first estimate, from a 110 x 165 um partition, was a 300 x 515 um die.
 
 The top routes signals on M1 to M7 and owns M7 over the partition columns. The crossbar, return queues and pipe edge
-registers sit at the north end of the spine. The transform, ray, hit and APB registers sit at the south end. Pipe ports
+registers sit at the north end of the spine. The result return's arbiter reads every partition's credits, so the
+placer left alone pulls it toward the middle row, away from the queues and lanes that it selects. Global placement
+therefore holds the result return (its registers and every cell that feeds only them) in a fence across the spine from
+just north of the keep-out's row, 48 um high, and lifts the fence before repair. The transform, ray, hit and APB
+registers sit at the south end. Pipe ports
 take the north edge above the spine, with 1,164 pins. Transform, ray, hit, APB, clock, reset and scan ports take the south
 edge, with 1,080 pins. On M5 and M7 at two tracks' spacing the spine offers about 1,450 sites at each edge, and ports
 may spread onto M7 above the partitions' edges.
