@@ -172,9 +172,9 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
 eco: $(BUILD)/8_eco.odb
 
 # 8 Hold and clock leaf ECO on the extracted wires: delay cells on the endpoints under the hold margin,
-# leaf drivers moved to their registers, and a detailed route of only the nets that change
+# a buffer among the registers of each slow clock leaf, and a detailed route of only the nets that change
 $(BUILD)/8_hold.hash: FORCE $(BUILD)/8_eco.odb
-	$(call hash,$(BUILD)/8_eco.odb $(COMMON) $(LIB)/hold_eco.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(DESIGN_DIR)/clock.tcl $(SDC))
+	$(call hash,$(BUILD)/8_eco.odb $(COMMON) $(LIB)/hold_eco.tcl $(LIB)/eco_route.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(DESIGN_DIR)/clock.tcl $(SDC))
 
 $(BUILD)/8_hold.odb: $(BUILD)/8_hold.hash
 	$(call run,8_hold,HOLD_LOG=$(LOGS)/8_hold.log $(OPENROAD) $(LIB)/hold_eco.tcl)

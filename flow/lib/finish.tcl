@@ -2,11 +2,11 @@
 
 source flow/lib/load.tcl
 
-# Open the routed design after its ECO
+# Open the routed design after its ECOs
 lappend vt_list SLVT
 lappend vt_tags SL
 set ::clock_tree_built 1
-load_stage $build_dir/8_eco.odb
+load_stage $build_dir/8_hold.odb
 
 # Propagate the tree's clocks
 # Once the tree stage has stored the reference pin, the constraints count port delays from it, and
