@@ -165,6 +165,7 @@ global_route -start_incremental
 # The buffer's delay takes the place of the long leaf wire's, so the registers' clock moves by a few ps
 # and together.
 set leaf_buffer [lindex [get_lib_cells [lindex $clock_buffers 0]] 0]
+set new_leaves {}
 dict for {name leaf} $slow_leaves {
   lassign $leaf driver sinks
   set sum_x 0
@@ -182,6 +183,7 @@ dict for {name leaf} $slow_leaves {
     -buffer_name eco_leaf_ -net_name eco_leaf_net_
   set net [[lindex $sinks 0] getNet]
   $net setSigType CLOCK
+  dict set new_leaves [$net getName] $name
   puts [format "hold: leaf %s split, buffer at (%.1f, %.1f) um drives its %d register clock pins on %s" $name $x $y \
     [llength $sinks] [$net getName]]
 }
@@ -275,8 +277,8 @@ if {[llength $unguided]} {
 
 # Take the tree's non-default rules off
 # A router session that reads the routed wires back judges the pin access wires of these nets, which
-# were routed at default spacing, by the rule's double spacing. At 1acfc76 that gave 641 of its 642
-# markers, which no pass cleared.
+# were routed at default spacing, by the rule's double spacing. That gave 641 of the 642 markers that
+# no pass cleared in the hold stage of run C12.
 set rules 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -315,7 +317,7 @@ proc marked_nets {file} {
 # The router can stop at a pin of an untouched net that it finds no access to (DRT-1231), or end with
 # markers that it can't clear against kept wires. The next try also takes up the wires of the nets of
 # the pins that it names, or of the nets that the markers name. A second route in one session starts
-# from the first one's markers, which it never cleared at 1acfc76's successor.
+# from the first one's markers, and in run C13 it never cleared them.
 set drc_report $build_dir/reports/8_hold_drc.rpt
 set unreached {}
 set marked {}
@@ -368,7 +370,9 @@ foreach pin $hold_ends {
 }
 dict for {name leaf} [clock_leaves] {
   lassign $leaf driver sinks worst
-  if {[dict exists $slow_leaves $name] || $worst > $clock_edge_limit} {
+  if {[dict exists $new_leaves $name]} {
+    puts [format "hold: clock leaf %s of %s, worst edge %.1f ps after the ECO" $name [dict get $new_leaves $name] $worst]
+  } elseif {$worst > $clock_edge_limit} {
     puts [format "hold: clock leaf %s, worst edge %.1f ps after the ECO" $name $worst]
   }
 }
