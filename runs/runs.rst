@@ -288,6 +288,18 @@ something.
      - 0
      - 0
      - 7595
+   * - C13
+     - partition
+     - 7d8d556
+     - hold and clock leaf ECO on C12's flavour ECO database (4 delay cells, 1 leaf buffer, 10 nets routed again,
+       detailed route clean on its second try), final database, GDS and views; full sign-off PASS (+9.0 ps setup,
+       +1.6 ps hold at FF; the slack columns are the flow's extraction)
+     - 5.5
+     - 0.0
+     - 4.0 (9.6 at SS)
+     - 0
+     - 0
+     - 7596
    * - T11
      - top
      - a43e627
@@ -471,6 +483,7 @@ Records
    T16_top_wire_eco
    T17_top_grt_rebuild
    C12_partition_sram_views
+   C13_partition_hold_clock_eco
    T18_top_counter_mend
    B01_bench_and_throughput
    M01_mutants

@@ -8,7 +8,7 @@ each with four SRAM macros, around a top-level spine.
 
 ![Traversal partition after detailed routing](runs/pictures/partition_route.png)
 
-The picture shows the partition of run C12 after detailed routing and its ECOs: the two ray stores on the west edge,
+The picture shows the partition of run C13 after detailed routing and its ECOs: the two ray stores on the west edge,
 the stack banks on the north and south edges, the pins on the east edge that faces the spine, and the rows kept free
 beside the south-half pins.
 
@@ -24,13 +24,13 @@ clock-to-output ratios (the specification's timing section gives the basis), so 
 partition, and every top figure built on the partition's views, is an estimate. Figures of runs before C12 rest on
 the typical view itself under a 10% derate and are marked so below.
 
-Run C12 rebuilt the partition from synthesis on those views. It routes clean, meets setup (+9.1 ps at sign-off)
-and every SRAM path meets setup by at least 89.5 ps at SS. It misses hold on the two registers behind one input,
-`transform_rsp_data[88]` (-17.0 ps at SS and -7.8 ps at FF at sign-off), whose clock arrives 57 ps after the
-port reference register's, and 9 register clock pins of one leaf of stack bank 1 exceed the 60 ps clock edge at TT
-(64.6 ps). The flavour ECO's second round of hold swaps broke setup by 6.3 ps and was undone, and a hold ECO stage that gave them a
-delay cell did not route clean, so it was taken out again (run C12). The partition's whole `signoff run` passes
-every other check; its GDS and views are written, and the top has not yet been rebuilt on them.
+Run C12 rebuilt the partition from synthesis on those views. It missed hold on the two registers behind one input,
+`transform_rsp_data[88]` (-17.0 ps at SS at sign-off), and 9 register clock pins of one leaf of stack bank 1
+exceeded the 60 ps clock edge at TT (64.6 ps). Run C13 mended both on the routed database with the hold and clock
+leaf ECO stage: four delay cells, one clock buffer among the leaf's 18 registers, and a detailed route of only the
+nets that changed. The partition now routes clean, meets setup (+9.0 ps at sign-off) and hold (at least 1.6 ps
+at FF and 4.9 ps at SS), every SRAM path meets setup by at least 89.5 ps at SS, and its whole `signoff run` gives
+SIGNOFF PASS on the scaled SRAM views. Its GDS and views are written, and the top has not yet been rebuilt on them.
 
 The top has no routed database on the current RTL. Run T18 rebuilt it on the mended counter crossing and on a grid
 that keeps its M5 and M6 straps a micron clear of the keep-out, where earlier routes left their last markers. The
@@ -43,24 +43,24 @@ table are therefore those of T15 to T17, on the RTL before the mend and on the t
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a); again at 7954e7b |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition, estimate on the scaled SRAM views: +9.1 ps at sign-off, +5.4 ps on the flow's extraction after the flavour ECO; SRAM read paths +89.5 ps and more; top (typical SRAM view, RTL before the mend): -23.1 ps at sign-off on T15, -68.4 ps on the flow's extraction of T17's router database; T18 placed at -390.1 ps and stopped (missed) | C12 (db122b9), T16 (5d7faa4), T17 (e88ce82), T18 (ba04ad3) |
-| Hold at SS and FF, 8 ps | slack not negative | partition, estimate on the scaled SRAM views: -17.0 ps at SS, -11.7 ps at TT, -7.8 ps at FF at sign-off on two registers behind `transform_rsp_data[88]` (missed); top (typical SRAM view, RTL before the mend): -4.3 ps at FF at sign-off on T15, -30.1 ps at FF on T17's router database (missed) | C12 (db122b9), T16 (5d7faa4), T17 (e88ce82) |
-| Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,150 routed | C12 (db122b9) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition, estimate on the scaled SRAM views: +9.0 ps at sign-off, +5.5 ps on the flow's extraction after the hold ECO; SRAM read paths +89.5 ps and more; top (typical SRAM view, RTL before the mend): -23.1 ps at sign-off on T15, -68.4 ps on the flow's extraction of T17's router database; T18 placed at -390.1 ps and stopped (missed) | C13 (7d8d556), T16 (5d7faa4), T17 (e88ce82), T18 (ba04ad3) |
+| Hold at SS and FF, 8 ps | slack not negative | partition, estimate on the scaled SRAM views: +4.9 ps at SS, +3.9 ps at TT, +1.6 ps at FF at sign-off after the hold ECO (C12: -17.0 ps at SS behind `transform_rsp_data[88]`); top (typical SRAM view, RTL before the mend): -4.3 ps at FF at sign-off on T15, -30.1 ps at FF on T17's router database (missed) | C13 (7d8d556), T16 (5d7faa4), T17 (e88ce82) |
+| Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,155 routed | C12 (db122b9), C13 (7d8d556) |
 | Top cells | about 17,000 | 46,959 after synthesis; 67,809 routed on the RTL before the mend (taps left out) | T18 (ba04ad3), T15 (a5401da) |
-| Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C12 (db122b9) |
-| SLVT share | at most 32% at each level | partition 4.2% on the final database; top 3.71% on T15's | C12 (db122b9), T15 (a5401da) |
+| Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C13 (7d8d556) |
+| SLVT share | at most 32% at each level | partition 4.2% on the final database (flow's report); top 3.71% on T15's | C13 (7d8d556), T15 (a5401da) |
 | Idle power | at most 15% of full load | 6.2% (5.680 of 91.474 mW), on the routed final netlists and extracted wires of C10 and T15 (typical SRAM view, RTL before the mend) | T16 (f555e16) |
 | Partial-load power | at most 60% of full load | 46.2% (42.244 mW), same netlists | T16 (f555e16) |
 | Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition VDD 0.64%, VSS 0.59%; top VDD 1.53%, VSS 1.83%; both added VDD 0.88%, VSS 1.37%, on the routed final databases of C10 and T15 ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | T16 (f555e16) |
 | Global route of the top | no overflow | 0 on T15 and T17; T18 overflowed and was stopped after 18 extra iterations (missed) | T15 (a5401da), T17 (e88ce82), T18 (ba04ad3) |
-| Detailed route of the partition | no violation | 0 after the route stage and after the hold ECO, and sign-off's routing check passes | C12 (db122b9) |
+| Detailed route of the partition | no violation | 0 after the route stage and after the hold ECO's route of the changed nets, and sign-off's routing check passes | C12 (db122b9), C13 (7d8d556) |
 | Detailed route of the top | no violation | 0 on T15 (RTL before the mend); 27 after the router's thirtieth pass on T17; not run on T18 (missed) | T15 (a5401da), T17 (e88ce82) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
-| Four-state simulation | no unknown control output after reset | passes | 7954e7b |
-| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C12, 11,064 flops); all 29 on the top's final netlist of T15 | C12 (db122b9), T16 (f555e16) |
+| Four-state simulation | no unknown control output after reset | passes | 7954e7b, again at 7d8d556 |
+| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C13, 11,064 flops); all 29 on the top's final netlist of T15 | C13 (7d8d556), T16 (f555e16) |
 | Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T18's tree stage database; not yet run on a routed top | C12 (db122b9), T18 (ba04ad3) |
-| Sign-off | SIGNOFF PASS at both levels | partition: 26 checks pass on C12, slack is open on the hold miss and clocks fail on 9 pins at TT (not signed off; C10 and C11 passed on the typical SRAM view); top: lock, design, bench, coverage and mutants pass in CI at 7521cab; the routed top's groups ran on T15 only (electrical and clocks failed, slack open) | C12 (db122b9), T16 (5d7faa4) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on C13 (on the scaled SRAM views, so its timing is an estimate); top: lock, design, bench, coverage and mutants pass in CI at 7521cab; the routed top's groups ran on T15 only (electrical and clocks failed, slack open) | C13 (7d8d556), T16 (5d7faa4) |
 
 The runs table is [runs/runs.rst](runs/runs.rst), and each run that decided something has a record there.
 
@@ -104,7 +104,7 @@ checks. It takes hours, and every step runs even after one has failed.
 | Target | Result |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | partition stages under `build/traversal_partition/` |
-| `make cts`, `grt`, `route`, `eco`, `hold`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, delay cells on the hold endpoints that remain, GDS and hand-off views |
+| `make cts`, `grt`, `route`, `eco`, `hold`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, delay cells on the hold endpoints that remain and a buffer in each slow clock leaf, GDS and hand-off views |
 | `make place-top`, `cts-top`, `grt-top`, `final-top`, `gds-top` | top stages under `build/bunting_rtu/` |
 | `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes; with `WIRE_ECO=1` the flavour ECO reads its database, and without it the route stage's, since the stage's detailed route has not yet been seen to end (T16) |
 | `make bumps-top`, `grid-ir-top`, `route-top` | the bumps' feed points, early drop at the bumps, the spine cut table of the global route |
@@ -119,10 +119,8 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The partition misses hold on the two registers behind `transform_rsp_data[88]` (-17.0 ps at SS at sign-off) and
-  the 60 ps clock edge at TT on 9 pins of one leaf in stack bank 1 (64.6 ps), both on the scaled SRAM views (run
-  C12). The hold endpoints need a delay cell that an ECO can route clean, and the leaf a buffer among its
-  registers from the tree stage.
+- The hold and clock leaf ECO stage has run on the partition only (run C13). At the top it runs on its own rules
+  and has not yet run there.
 
 - No routed top database exists on the current RTL. T18's global placement left the result return's lanes 390 ps
   short of setup, its tree stage 226 ps, and its global route overflowed, so it was stopped (run T18). The top's
