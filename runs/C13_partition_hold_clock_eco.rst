@@ -75,7 +75,7 @@ The new leaf (``eco_leaf_net_11129``, its buffer ``eco_leaf_11130`` placed at (7
 session of its own on the final database and its extracted wires: its worst register clock edge is 25.0 ps at SS,
 and its registers take their clock at 440 ps at SS, about 20 ps later than before, together. The stage's closing lines
 listed the slow leaves by their old names, which now drive only the new buffer, so they did not print it. After the
-run they were changed to name the new leaf, and two comments were reworded (the commit after 7d8d556); the changed
+run they were changed to name the new leaf, and two comments were reworded (46767ac); the changed
 lines were tried on the final database and print the same 25.0 ps, but the stage has not run again as a whole. No
 register clock pin of the partition is over 53 ps at SS.
 
