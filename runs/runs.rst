@@ -395,6 +395,18 @@ something.
      - overflow
      -
      - 12272 (tree stage)
+   * - T19
+     - top
+     - b940256
+     - rebuilt from T18's netlist with the result return fenced for global placement, on C12's and then C13's
+       routed views: detailed route clean after 16 passes, flavour ECO, hold and clock leaf ECO (123 delay cells,
+       4 leaf buffers, routed clean), final database and GDS (flow's extraction)
+     - -130.4
+     - -1714.1
+     - -6.8 (-3.8 at SS)
+     - 0
+     - 0
+     - 10765
    * - V01
      - both levels
      - 005fade
@@ -485,6 +497,7 @@ Records
    C12_partition_sram_views
    C13_partition_hold_clock_eco
    T18_top_counter_mend
+   T19_top_result_return_fence
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

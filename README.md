@@ -32,35 +32,35 @@ nets that changed. The partition now routes clean, meets setup (+9.0 ps at sign-
 at FF and 4.9 ps at SS), every SRAM path meets setup by at least 89.5 ps at SS, and its whole `signoff run` gives
 SIGNOFF PASS on the scaled SRAM views. Its GDS and views are written, and the top has not yet been rebuilt on them.
 
-The top has no routed database on the current RTL. Run T18 rebuilt it on the mended counter crossing and on a grid
-that keeps its M5 and M6 straps a micron clear of the keep-out, where earlier routes left their last markers. The
-new netlist placed 390 ps short of setup in the result return's lanes and its global route overflowed, so the run
-was stopped: small changes of the netlist or the grid move the global placement of those lanes by hundreds of
-picoseconds, and the next top run needs them held together near the pipe ports first. The top figures in the
-table are therefore those of T15 to T17, on the RTL before the mend and on the typical SRAM view.
+Run T19 built the top on the current RTL to GDS. Its global placement now holds the result return in a fence
+north of the keep-out's row, which took setup after the place stage from -390.1 ps (T18) to -42.4 ps. It routes
+globally without overflow and in detail with no violation, on the grid that keeps the M5 and M6 straps a micron
+clear of the keep-out, and the top's floorplan and scan check passes on its final database. It misses setup by
+130.4 ps and hold by 6.8 ps at FF on the flow's extraction of the final database, and the top's `signoff run` has
+not run on it. Top figures from T15 to T17 are on the RTL before the mend and on the typical SRAM view.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a); again at 7954e7b |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition, estimate on the scaled SRAM views: +9.0 ps at sign-off, +5.5 ps on the flow's extraction after the hold ECO; SRAM read paths +89.5 ps and more; top (typical SRAM view, RTL before the mend): -23.1 ps at sign-off on T15, -68.4 ps on the flow's extraction of T17's router database; T18 placed at -390.1 ps and stopped (missed) | C13 (7d8d556), T16 (5d7faa4), T17 (e88ce82), T18 (ba04ad3) |
-| Hold at SS and FF, 8 ps | slack not negative | partition, estimate on the scaled SRAM views: +4.9 ps at SS, +3.9 ps at TT, +1.6 ps at FF at sign-off after the hold ECO (C12: -17.0 ps at SS behind `transform_rsp_data[88]`); top (typical SRAM view, RTL before the mend): -4.3 ps at FF at sign-off on T15, -30.1 ps at FF on T17's router database (missed) | C13 (7d8d556), T16 (5d7faa4), T17 (e88ce82) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition, estimate on the scaled SRAM views: +9.0 ps at sign-off, +5.5 ps on the flow's extraction after the hold ECO; SRAM read paths +89.5 ps and more; top, estimate on C13's views: -130.4 ps on the flow's extraction of T19's final database, on the north partitions' scan outputs, the reset to the valid and ready ports and the counter increment (missed) | C13 (7d8d556), T19 (b940256) |
+| Hold at SS and FF, 8 ps | slack not negative | partition, estimate on the scaled SRAM views: +4.9 ps at SS, +3.9 ps at TT, +1.6 ps at FF at sign-off after the hold ECO (C12: -17.0 ps at SS behind `transform_rsp_data[88]`); top, estimate on C13's views: -6.8 ps at FF and -3.8 ps at SS on the flow's extraction of T19's final database, after 123 delay cells of the hold ECO stage (missed) | C13 (7d8d556), T19 (b940256) |
 | Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,155 routed | C12 (db122b9), C13 (7d8d556) |
-| Top cells | about 17,000 | 46,959 after synthesis; 67,809 routed on the RTL before the mend (taps left out) | T18 (ba04ad3), T15 (a5401da) |
+| Top cells | about 17,000 | 46,959 after synthesis; 66,466 on the final database (taps left out) | T18 (ba04ad3), T19 (b940256) |
 | Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C13 (7d8d556) |
-| SLVT share | at most 32% at each level | partition 4.2% on the final database (flow's report); top 3.71% on T15's | C13 (7d8d556), T15 (a5401da) |
+| SLVT share | at most 32% at each level | partition 4.2% on the final database (flow's report); top 4.6% on T19's (flow's report) | C13 (7d8d556), T19 (b940256) |
 | Idle power | at most 15% of full load | 6.2% (5.680 of 91.474 mW), on the routed final netlists and extracted wires of C10 and T15 (typical SRAM view, RTL before the mend) | T16 (f555e16) |
 | Partial-load power | at most 60% of full load | 46.2% (42.244 mW), same netlists | T16 (f555e16) |
 | Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition VDD 0.64%, VSS 0.59%; top VDD 1.53%, VSS 1.83%; both added VDD 0.88%, VSS 1.37%, on the routed final databases of C10 and T15 ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | T16 (f555e16) |
-| Global route of the top | no overflow | 0 on T15 and T17; T18 overflowed and was stopped after 18 extra iterations (missed) | T15 (a5401da), T17 (e88ce82), T18 (ba04ad3) |
+| Global route of the top | no overflow | 0 on T19 (T18 overflowed and was stopped) | T19 (b940256) |
 | Detailed route of the partition | no violation | 0 after the route stage and after the hold ECO's route of the changed nets, and sign-off's routing check passes | C12 (db122b9), C13 (7d8d556) |
-| Detailed route of the top | no violation | 0 on T15 (RTL before the mend); 27 after the router's thirtieth pass on T17; not run on T18 (missed) | T15 (a5401da), T17 (e88ce82) |
+| Detailed route of the top | no violation | 0 after the router's sixteenth pass and after the hold ECO's route of the changed nets (flow's own count; sign-off's routing check not run) | T19 (b940256) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | 7954e7b, again at 7d8d556 |
 | Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C13, 11,064 flops); all 29 on the top's final netlist of T15 | C13 (7d8d556), T16 (f555e16) |
-| Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T18's tree stage database; not yet run on a routed top | C12 (db122b9), T18 (ba04ad3) |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on C13 (on the scaled SRAM views, so its timing is an estimate); top: lock, design, bench, coverage and mutants pass in CI at 7521cab; the routed top's groups ran on T15 only (electrical and clocks failed, slack open) | C13 (7d8d556), T16 (5d7faa4) |
+| Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T19's final database (`make check-floorplan-top-final`) | C12 (db122b9), T19 (b940256) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on C13 (on the scaled SRAM views, so its timing is an estimate); top: lock, design, bench, coverage and mutants pass in CI; the top's `signoff run` has not run on T19's final database (the routed top's groups ran on T15 only, RTL before the mend) | C13 (7d8d556), T16 (5d7faa4) |
 
 The runs table is [runs/runs.rst](runs/runs.rst), and each run that decided something has a record there.
 
@@ -119,22 +119,16 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The hold and clock leaf ECO stage has run on the partition only (run C13). At the top it runs on its own rules
-  and has not yet run there.
-
-- No routed top database exists on the current RTL. T18's global placement left the result return's lanes 390 ps
-  short of setup, its tree stage 226 ps, and its global route overflowed, so it was stopped (run T18). The top's
-  placement is not robust to small changes of its netlist or grid; the result return's lanes and queues need
-  holding together near the pipe ports before the next run.
-- Whether the grid's clearance around the keep-out lets the top's detailed route end clean has not been seen:
-  T18 did not reach detailed routing.
-- On T17's router database (RTL before the mend) the flow's extraction read setup -68.4 ps (clk_reset_n to the pipe
-  ready and request outputs, behind a clock leaf of 137.8 ps at SS), hold -30.1 ps at FF and 78 pins over the
-  cells' 288 ps slew limit on nets of 64 to 104 loads; those causes are not yet mended (run T17).
-- The top's whole `signoff run` and its floorplan check on a routed top have not run. On T15's final database
-  (now gone) electrical and clocks failed and slack missed (runs T16, T17).
+- The top misses setup by 130.4 ps on T19's final database (flow's extraction). The north partitions' scan
+  outputs cross about 500 um of spine to their south-edge ports under the func mode's 425 ps outside delay, the
+  synchronized reset reaches the valid and ready ports through its whole buffer tree (T17's cause), and the
+  counter crossing's 96-bit increment takes 29 levels. None is mended yet (run T19).
+- Hold misses by 6.8 ps at FF and 3.8 ps at SS after the hold ECO stage's 123 delay cells; the endpoints were not
+  traced. Two clock leaves that the stage split still read 62.3 and 64.9 ps at SS (run T19).
+- The top's `signoff run` has not run on T19's final database. On T15's final database (now gone) electrical
+  and clocks failed and slack missed (runs T16, T17).
 - Flat timing, power shares and the IR map on routed netlists are T15's and C10's figures (run T16), on the typical
-  SRAM view and the RTL before the mend; they were not rerun.
+  SRAM view and the RTL before the mend; they were not rerun on T19 and C13.
 - In the top's scan settings the exclusion pattern does not match the reset synchronizers' second flops, which
   synthesis names `clk_reset_n` and `apb_reset_n`; they stay out of the chains only because their cell has no scan
   twin. The top's floorplan check notes it.
