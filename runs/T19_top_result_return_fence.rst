@@ -46,8 +46,9 @@ were not run again for it.
 Stages
 ------
 
-Synthesis, floorplan and grid are T18's (ba04ad3 with the RTL of 7954e7b), and every later stage is the flow of b940256. Every stage ran on C12's routed partition
-views, where T18 was placed and treed on interim views of C12's tree stage.
+Synthesis, floorplan and grid are T18's (ba04ad3 with the RTL of 7954e7b), and every later stage is the flow of
+b940256. Placement, tree and global route ran on C12's routed partition views, where T18 was placed and treed on
+interim views of C12's tree stage. The flavour ECO and every later stage ran on C13's views.
 
 .. list-table::
    :header-rows: 1
