@@ -169,10 +169,33 @@ SRAM views scaled from the typical view, so all are estimates.
      - none
      - setup -130.4 ps, hold -6.8 ps at FF and -3.8 ps at SS
 
+Sign-off and own checks
+-----------------------
+
+``signoff run -j 8 signoff/bunting_rtu.toml --only slack`` (signoff 1.6d, out folder of its own, 1,065 s)::
+
+   OPEN  slack        32 of 36 items passed, 1065 s
+           fail setup/func/SS: -0.073349 ns (at least 0), u_counter_crossing.increment[9]$_SDFF_PN0_/QN to u_counter_crossing.count[95]$_SDFF_PN0_/D; 35 of 33058 endpoints miss
+           fail output_setup/func/SS: -0.08309 ns (at least 0), u_partition_5/scan_out[3] to scan_out[23]; 12 of 1276 endpoints miss
+           fail hold/func/FF: -0.005759 ns (at least 0), u_transform_response.credit[3]$_SDFF_PN1_/QN to transform_rsp_valid_partition[1]$_SDFF_PN0_/D; 2 of 33011 endpoints miss
+           fail hold/shift/FF: -0.005759 ns (at least 0), ...
+
+``make scan-sim-top`` shifts all 29 chains (80,988 flops, 251 s). ``make flat-timing`` on both levels' final
+netlists and extracted wires::
+
+   flat_timing: func SS setup WNS -125.0 ps TNS -28249.4 ps
+   flat_timing: func SS hold WNS -14.4 ps TNS -1234.1 ps
+   flat_timing: func FF hold WNS -5.8 ps TNS -28.6 ps
+
+Its worst setup endpoints are input ports into clock gate enables and registers (pipe2_rsp_valid to a result
+queue's gate enable, ray_in_valid to ``u_ray_dispatch.wake[5]``), which sign-off's slack group passes; its worst
+hold endpoints are the top's ray and transform response buses into the south partitions' link registers.
+
 What went unchecked
 -------------------
 
-- The top's ``signoff run`` did not run on this database in this session, apart from what the README names.
-- Flat timing, power shares and the IR map were not rerun.
+- The top's ``signoff run`` groups other than slack did not run on this database.
+- The flat timing run's shift mode had not ended when the session's runs stopped.
+- Power shares and the IR map were not rerun.
 - The scan outputs, the reset to the valid and ready ports, and the counter increment miss setup on the
   extracted wires; none of them was mended in this run.

@@ -35,16 +35,16 @@ SIGNOFF PASS on the scaled SRAM views. Its GDS and views are written, and the to
 Run T19 built the top on the current RTL to GDS. Its global placement now holds the result return in a fence
 north of the keep-out's row, which took setup after the place stage from -390.1 ps (T18) to -42.4 ps. It routes
 globally without overflow and in detail with no violation, on the grid that keeps the M5 and M6 straps a micron
-clear of the keep-out, and the top's floorplan and scan check passes on its final database. It misses setup by
-130.4 ps and hold by 6.8 ps at FF on the flow's extraction of the final database, and the top's `signoff run` has
-not run on it. Top figures from T15 to T17 are on the RTL before the mend and on the typical SRAM view.
+clear of the keep-out, and the top's floorplan and scan check passes on its final database. Sign-off's slack group on its
+final database misses setup by 73.3 ps (output setup by 83.1 ps) and hold by 5.8 ps at FF, and the rest of the
+top's `signoff run` has not run on it. Top figures from T15 to T17 are on the RTL before the mend and on the typical SRAM view.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a); again at 7954e7b |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition, estimate on the scaled SRAM views: +9.0 ps at sign-off, +5.5 ps on the flow's extraction after the hold ECO; SRAM read paths +89.5 ps and more; top, estimate on C13's views: -130.4 ps on the flow's extraction of T19's final database, on the north partitions' scan outputs, the reset to the valid and ready ports and the counter increment (missed) | C13 (7d8d556), T19 (b940256) |
-| Hold at SS and FF, 8 ps | slack not negative | partition, estimate on the scaled SRAM views: +4.9 ps at SS, +3.9 ps at TT, +1.6 ps at FF at sign-off after the hold ECO (C12: -17.0 ps at SS behind `transform_rsp_data[88]`); top, estimate on C13's views: -6.8 ps at FF and -3.8 ps at SS on the flow's extraction of T19's final database, after 123 delay cells of the hold ECO stage (missed) | C13 (7d8d556), T19 (b940256) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition, estimate on the scaled SRAM views: +9.0 ps at sign-off, +5.5 ps on the flow's extraction after the hold ECO; SRAM read paths +89.5 ps and more; top, estimate on C13's views: -73.3 ps at sign-off on T19's final database (counter increment; scan outputs -83.1 ps against their outside delay), -130.4 ps on the flow's extraction (missed) | C13 (7d8d556), T19 (b940256) |
+| Hold at SS and FF, 8 ps | slack not negative | partition, estimate on the scaled SRAM views: +4.9 ps at SS, +3.9 ps at TT, +1.6 ps at FF at sign-off after the hold ECO (C12: -17.0 ps at SS behind `transform_rsp_data[88]`); top, estimate on C13's views: -5.8 ps at FF at sign-off on T19's final database (2 endpoints), -6.8 ps at FF and -3.8 ps at SS on the flow's extraction, after 123 delay cells of the hold ECO stage (missed) | C13 (7d8d556), T19 (b940256) |
 | Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,155 routed | C12 (db122b9), C13 (7d8d556) |
 | Top cells | about 17,000 | 46,959 after synthesis; 66,466 on the final database (taps left out) | T18 (ba04ad3), T19 (b940256) |
 | Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C13 (7d8d556) |
@@ -60,7 +60,7 @@ not run on it. Top figures from T15 to T17 are on the RTL before the mend and on
 | Four-state simulation | no unknown control output after reset | passes | 7954e7b, again at 7d8d556 |
 | Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C13, 11,064 flops); all 29 on the top's final netlist of T15 | C13 (7d8d556), T16 (f555e16) |
 | Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T19's final database (`make check-floorplan-top-final`) | C12 (db122b9), T19 (b940256) |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on C13 (on the scaled SRAM views, so its timing is an estimate); top: lock, design, bench, coverage and mutants pass in CI; the top's `signoff run` has not run on T19's final database (the routed top's groups ran on T15 only, RTL before the mend) | C13 (7d8d556), T16 (5d7faa4) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on C13 (on the scaled SRAM views, so its timing is an estimate); top: lock, design, bench, coverage and mutants pass in CI; the top's slack group is open on T19's final database (-73.3 ps setup, -5.8 ps hold), and its other groups have not run on it | C13 (7d8d556), T16 (5d7faa4) |
 
 The runs table is [runs/runs.rst](runs/runs.rst), and each run that decided something has a record there.
 
@@ -119,16 +119,17 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The top misses setup by 130.4 ps on T19's final database (flow's extraction). The north partitions' scan
+- The top misses setup on T19's final database by 73.3 ps at sign-off (130.4 ps on the flow's extraction). The north partitions' scan
   outputs cross about 500 um of spine to their south-edge ports under the func mode's 425 ps outside delay, the
   synchronized reset reaches the valid and ready ports through its whole buffer tree (T17's cause), and the
   counter crossing's 96-bit increment takes 29 levels. None is mended yet (run T19).
-- Hold misses by 6.8 ps at FF and 3.8 ps at SS after the hold ECO stage's 123 delay cells; the endpoints were not
-  traced. Two clock leaves that the stage split still read 62.3 and 64.9 ps at SS (run T19).
-- The top's `signoff run` has not run on T19's final database. On T15's final database (now gone) electrical
+- Hold misses by 5.8 ps at FF at sign-off (2 endpoints at transform_rsp_valid_partition[1]) after the hold ECO
+  stage's 123 delay cells. Flat timing of both levels reads hold -14.4 ps at SS into u_partition_0's transform
+  response link and setup -125.0 ps at SS on input ports into clock gate enables (run T19). Two clock leaves that the stage split still read 62.3 and 64.9 ps at SS (run T19).
+- Only the slack group of the top's `signoff run` has run on T19's final database. On T15's final database (now gone) electrical
   and clocks failed and slack missed (runs T16, T17).
-- Flat timing, power shares and the IR map on routed netlists are T15's and C10's figures (run T16), on the typical
-  SRAM view and the RTL before the mend; they were not rerun on T19 and C13.
+- Power shares and the IR map on routed netlists are T15's and C10's figures (run T16), on the typical SRAM view
+  and the RTL before the mend; they were not rerun on T19 and C13.
 - In the top's scan settings the exclusion pattern does not match the reset synchronizers' second flops, which
   synthesis names `clk_reset_n` and `apb_reset_n`; they stay out of the chains only because their cell has no scan
   twin. The top's floorplan check notes it.
