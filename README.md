@@ -58,7 +58,7 @@ top's `signoff run` has not run on it. Top figures from T15 to T17 are on the RT
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | 7954e7b, again at 7d8d556 |
-| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C13, 11,064 flops); all 29 on the top's final netlist of T15 | C13 (7d8d556), T16 (f555e16) |
+| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C13, 11,064 flops); all 29 on the top's final netlist of T19 (80,988 flops) | C13 (7d8d556), T19 (b940256) |
 | Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T19's final database (`make check-floorplan-top-final`) | C12 (db122b9), T19 (b940256) |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on C13 (on the scaled SRAM views, so its timing is an estimate); top: lock, design, bench, coverage and mutants pass in CI; the top's slack group is open on T19's final database (-73.3 ps setup, -5.8 ps hold), and its other groups have not run on it | C13 (7d8d556), T16 (5d7faa4) |
 
