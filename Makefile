@@ -39,7 +39,7 @@ SDC := $(DESIGN_DIR)/func.sdc
 export SDC_FILES := $(SDC)
 
 # Refresh a stage's hash file only when its inputs' content or settings change
-# A design's own stage inputs (FLOORPLAN_INPUTS, PDN_INPUTS, PLACE_INPUTS, CTS_INPUTS, GRT_INPUTS, ECO_INPUTS) join
+# A design's own stage inputs (FLOORPLAN_INPUTS, PDN_INPUTS, PLACE_INPUTS, CTS_INPUTS, GRT_INPUTS, ECO_INPUTS, FINAL_INPUTS) join
 # the hashes too, so that a fresh checkout's file dates never rerun a stage.
 define hash
 	@mkdir -p $(@D) $(LOGS)
@@ -184,7 +184,7 @@ hold: $(BUILD)/8_hold.odb
 
 # 9 Fill, final database and exchange files
 $(BUILD)/9_final.hash: FORCE $(BUILD)/8_hold.odb
-	$(call hash,$(BUILD)/8_hold.odb $(COMMON) $(LIB)/finish.tcl $(LIB)/report.tcl $(SDC))
+	$(call hash,$(BUILD)/8_hold.odb $(COMMON) $(LIB)/finish.tcl $(LIB)/report.tcl $(SDC) $(FINAL_INPUTS))
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.hash
 	$(call run,9_final,$(OPENROAD) $(LIB)/finish.tcl)

@@ -9,7 +9,7 @@ export PARTITION_LIB_SS ?= build/traversal_partition/traversal_partition_SS.lib
 export PARTITION_LIB_FF ?= build/traversal_partition/traversal_partition_FF.lib
 export PARTITION_LIB_TT ?= build/traversal_partition/traversal_partition_TT.lib
 
-.PHONY: wire floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
+.PHONY: wire close floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
 	partition-views-interim check-floorplan-top check-floorplan-top-final ci-floorplan-top
 
 # Interim partition views from a placed or globally routed partition, until its routed views exist
@@ -169,6 +169,26 @@ ECO_INPUTS += $(BUILD)/8_wire.odb
 $(BUILD)/8_eco.hash: $(BUILD)/8_wire.odb
 $(BUILD)/8_eco.odb: export ECO_SOURCE := 8_wire
 endif
+
+# Timing ECO on the routed top, after the hold stage: the port reference pin that sign-off's slow
+# corner chooses on the extracted wires, delay buffers ahead of counter clock gates, an earlier clock
+# for registers that start short output paths, buffers at partition inputs with slow edges, smaller
+# delay cells and SLVT on short setup paths, and delay cells at short hold endpoints. Only the nets
+# that it changes are routed again. The final stage reads its database.
+$(BUILD)/8_close.hash: FORCE $(BUILD)/8_hold.odb $(BUILD)/partition_libs.sha256
+	$(call hash,$(BUILD)/8_hold.odb $(COMMON) $(TOP_FLOW)/close.tcl $(TOP_FLOW)/close_route.tcl $(TOP_FLOW)/reference.tcl $(TOP_FLOW)/clock.tcl $(LIB)/eco_route.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(SDC) $(BUILD)/partition_libs.sha256)
+
+$(BUILD)/8_close.odb: $(BUILD)/8_close.hash
+	$(call run,8_close,$(OPENROAD) $(TOP_FLOW)/close.tcl)
+	@grep "^close: \|^reference: " $(LOGS)/8_close.log
+	$(call run,8_close_route,CLOSE_ROUTE_LOG=$(LOGS)/8_close_route.log $(OPENROAD) $(TOP_FLOW)/close_route.tcl)
+	@grep "^close: " $(LOGS)/8_close_route.log
+
+close: $(BUILD)/8_close.odb
+
+FINAL_INPUTS := $(BUILD)/8_close.odb
+$(BUILD)/9_final.hash: $(BUILD)/8_close.odb
+$(BUILD)/9_final.odb: export FINAL_SOURCE := 8_close
 
 # Sign-off feed points, seven on each strap under each bump
 $(BUILD)/bumps.toml: $(BUILD)/3_pdn.odb scripts/bumps.tcl

@@ -3,10 +3,15 @@
 source flow/lib/load.tcl
 
 # Open the routed design after its ECOs
+# A level with ECO stages of its own after the hold stage names its last one in FINAL_SOURCE.
 lappend vt_list SLVT
 lappend vt_tags SL
 set ::clock_tree_built 1
-load_stage $build_dir/8_hold.odb
+set final_source 8_hold
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set final_source $::env(FINAL_SOURCE)
+}
+load_stage $build_dir/$final_source.odb
 
 # Propagate the tree's clocks
 # Once the tree stage has stored the reference pin, the constraints count port delays from it, and
