@@ -407,6 +407,18 @@ something.
      - 0
      - 0
      - 10765
+   * - T20
+     - top
+     - eb893ab
+     - timing ECO on T19's hold stage database: sign-off's port reference pin, counter clock delayed, reset
+       register clocked one level up, 115 partition input buffers, 20 delay cells, 489 SLVT swaps; changed nets
+       routed clean; final database and GDS (flow's extraction)
+     - -81.8
+     - -426.6
+     - 0.3 (-2.3 at SS)
+     - 0
+     - 0
+     - 10779
    * - V01
      - both levels
      - 005fade
@@ -498,6 +510,7 @@ Records
    C13_partition_hold_clock_eco
    T18_top_counter_mend
    T19_top_result_return_fence
+   T20_top_timing_eco
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

@@ -32,35 +32,40 @@ nets that changed. The partition now routes clean, meets setup (+9.0 ps at sign-
 at FF and 4.9 ps at SS), every SRAM path meets setup by at least 89.5 ps at SS, and its whole `signoff run` gives
 SIGNOFF PASS on the scaled SRAM views. Its GDS and views are written, and the top has not yet been rebuilt on them.
 
-Run T19 built the top on the current RTL to GDS. Its global placement now holds the result return in a fence
-north of the keep-out's row, which took setup after the place stage from -390.1 ps (T18) to -42.4 ps. It routes
-globally without overflow and in detail with no violation, on the grid that keeps the M5 and M6 straps a micron
-clear of the keep-out, and the top's floorplan and scan check passes on its final database. Sign-off's slack group on its
-final database misses setup by 73.3 ps (output setup by 83.1 ps) and hold by 5.8 ps at FF, and the rest of the
-top's `signoff run` has not run on it. Top figures from T15 to T17 are on the RTL before the mend and on the typical SRAM view.
+Run T19 built the top on the current RTL to GDS. Its global placement holds the result return in a fence north
+of the keep-out's row, which took setup after the place stage from -390.1 ps (T18) to -42.4 ps, and it routes
+globally without overflow and in detail with no violation. Run T20 added a timing ECO stage on T19's routed
+database (`make DESIGN=bunting_rtu close`). The stage counts the port delays from the reference register that
+sign-off's slow corner chooses, after which the flow's extraction reads the same slack as sign-off; it delays the
+node-visit counter's clock gate, clocks the synchronized reset's register one tree level earlier, buffers the
+partition inputs with slow edges, and adds delay cells, and it routes only the nets that it changed, clean.
+On T20's final database the top's whole `signoff run` passes every group but slack and clocks (see Open items;
+electrical passed all its items and failed only on its pending row, now removed), and the top's floorplan and scan
+check passes. Top figures from T15 to T17 are on the RTL before the mend and on the
+typical SRAM view.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained node visits | at least 2987 per 1000 cycles (2.8 G/s) | 2998, bench run `workload` | V01 (732b45a); again at 7954e7b |
 | Turnaround, result to next request | 8 cycles in the partition, 13 at the ports | 6 in the partition, 11 at the ports | B01 (0e8dbb6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition, estimate on the scaled SRAM views: +9.0 ps at sign-off, +5.5 ps on the flow's extraction after the hold ECO; SRAM read paths +89.5 ps and more; top, estimate on C13's views: -73.3 ps at sign-off on T19's final database (counter increment; scan outputs -83.1 ps against their outside delay), -130.4 ps on the flow's extraction (missed) | C13 (7d8d556), T19 (b940256) |
-| Hold at SS and FF, 8 ps | slack not negative | partition, estimate on the scaled SRAM views: +4.9 ps at SS, +3.9 ps at TT, +1.6 ps at FF at sign-off after the hold ECO (C12: -17.0 ps at SS behind `transform_rsp_data[88]`); top, estimate on C13's views: -5.8 ps at FF at sign-off on T19's final database (2 endpoints), -6.8 ps at FF and -3.8 ps at SS on the flow's extraction, after 123 delay cells of the hold ECO stage (missed) | C13 (7d8d556), T19 (b940256) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 32 ps | slack not negative | partition, estimate on the scaled SRAM views: +9.0 ps at sign-off, +5.5 ps on the flow's extraction after the hold ECO; SRAM read paths +89.5 ps and more; top, estimate on C13's views: -19.6 ps at sign-off on T20's final database (7 endpoints, input ports into clock gate enables), output setup -84.7 ps (9 endpoints: north partitions' scan outputs against their outside delay, and the reset to `hit_out_valid`), -81.8 ps on the flow's extraction (missed) | C13 (7d8d556), T20 (eb893ab) |
+| Hold at SS and FF, 8 ps | slack not negative | partition, estimate on the scaled SRAM views: +4.9 ps at SS, +3.9 ps at TT, +1.6 ps at FF at sign-off after the hold ECO (C12: -17.0 ps at SS behind `transform_rsp_data[88]`); top, estimate on C13's views: -2.3 ps at SS (26 endpoints, the top's transform response bus into u_partition_0), -2.1 ps at TT and -0.8 ps at FF at sign-off on T20's final database (missed) | C13 (7d8d556), T20 (eb893ab) |
 | Partition cells | about 24,000 | 37,530 after synthesis (48 slots), 45,155 routed | C12 (db122b9), C13 (7d8d556) |
-| Top cells | about 17,000 | 46,959 after synthesis; 66,466 on the final database (taps left out) | T18 (ba04ad3), T19 (b940256) |
+| Top cells | about 17,000 | 46,959 after synthesis; 66,607 on the final database (taps left out) | T18 (ba04ad3), T20 (eb893ab) |
 | Partition utilization | 54% within one point | 54.2% on the final database (flow's report) | C13 (7d8d556) |
-| SLVT share | at most 32% at each level | partition 4.2% on the final database (flow's report); top 4.6% on T19's (flow's report) | C13 (7d8d556), T19 (b940256) |
+| SLVT share | at most 32% at each level | partition 4.2% on the final database (flow's report); top 5.3% on T20's (flow's report) | C13 (7d8d556), T20 (eb893ab) |
 | Idle power | at most 15% of full load | 6.2% (5.680 of 91.474 mW), on the routed final netlists and extracted wires of C10 and T15 (typical SRAM view, RTL before the mend) | T16 (f555e16) |
 | Partial-load power | at most 60% of full load | 46.2% (42.244 mW), same netlists | T16 (f555e16) |
 | Static IR drop at 1.25 x full load | 3% per rail; 1.0% partition and 2.0% top | partition VDD 0.64%, VSS 0.59%; top VDD 1.53%, VSS 1.83%; both added VDD 0.88%, VSS 1.37%, on the routed final databases of C10 and T15 ([partition](runs/pictures/ir_partition.png), [top](runs/pictures/ir_top.png)) | T16 (f555e16) |
 | Global route of the top | no overflow | 0 on T19 (T18 overflowed and was stopped) | T19 (b940256) |
 | Detailed route of the partition | no violation | 0 after the route stage and after the hold ECO's route of the changed nets, and sign-off's routing check passes | C12 (db122b9), C13 (7d8d556) |
-| Detailed route of the top | no violation | 0 after the router's sixteenth pass and after the hold ECO's route of the changed nets (flow's own count; sign-off's routing check not run) | T19 (b940256) |
+| Detailed route of the top | no violation | 0 after the router's sixteenth pass (T19), and after the hold and timing ECOs' routes of the changed nets; sign-off's routing and drc checks pass on T20 | T19 (b940256), T20 (eb893ab) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | V01 (732b45a) |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 and 20; partition 26 and 18 | V02 (bca7008) |
 | Four-state simulation | no unknown control output after reset | passes | 7954e7b, again at 7d8d556 |
-| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C13, 11,064 flops); all 29 on the top's final netlist of T19 (80,988 flops) | C13 (7d8d556), T19 (b940256) |
-| Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T19's final database (`make check-floorplan-top-final`) | C12 (db122b9), T19 (b940256) |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on C13 (on the scaled SRAM views, so its timing is an estimate); top: lock, design, bench, coverage and mutants pass in CI; the top's slack group is open on T19's final database (-73.3 ps setup, -5.8 ps hold), and its other groups have not run on it | C13 (7d8d556), T16 (5d7faa4) |
+| Scan shift | every chain shifts | all 4 chains of the routed partition (final netlist of C13, 11,064 flops); all 29 on the top's final netlist of T20 (80,988 flops) | C13 (7d8d556), T20 (eb893ab) |
+| Floorplan and scan targets | keep-out, pin sides, partitions, channels, layers, chains | partition passes on its global placement in CI; top passes on its floorplan and grid in CI and on T20's final database (`make check-floorplan-top-final`) | C12 (db122b9), T20 (eb893ab) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS on C13 (on the scaled SRAM views, so its timing is an estimate); top: the whole `signoff run` on T20's final database passes every group but slack and clocks, which stay open | C13 (7d8d556), T20 (eb893ab) |
 
 The runs table is [runs/runs.rst](runs/runs.rst), and each run that decided something has a record there.
 
@@ -106,6 +111,7 @@ checks. It takes hours, and every step runs even after one has failed.
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | partition stages under `build/traversal_partition/` |
 | `make cts`, `grt`, `route`, `eco`, `hold`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, delay cells on the hold endpoints that remain and a buffer in each slow clock leaf, GDS and hand-off views |
 | `make place-top`, `cts-top`, `grt-top`, `final-top`, `gds-top` | top stages under `build/bunting_rtu/` |
+| `make DESIGN=bunting_rtu close` | the top's timing ECO on its hold stage database: the port reference pin that sign-off's slow corner chooses, clock delay for a counter whose registers miss setup, an earlier clock for registers that start short output paths, smaller delay cells and SLVT on short setup paths, delay cells at short hold endpoints, buffers at partition inputs with slow edges, and a detailed route of only the nets it changes; the final stage reads its database |
 | `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes; with `WIRE_ECO=1` the flavour ECO reads its database, and without it the route stage's, since the stage's detailed route has not yet been seen to end (T16) |
 | `make bumps-top`, `grid-ir-top`, `route-top` | the bumps' feed points, early drop at the bumps, the spine cut table of the global route |
 | `make scan-sim`, `four-state` | scan shift through every chain, four-state simulation of the top |
@@ -119,17 +125,22 @@ Each stage saves its database and reruns only when the content of its inputs cha
 
 ## Open items
 
-- The top misses setup on T19's final database by 73.3 ps at sign-off (130.4 ps on the flow's extraction). The north partitions' scan
-  outputs cross about 500 um of spine to their south-edge ports under the func mode's 425 ps outside delay, the
-  synchronized reset reaches the valid and ready ports through its whole buffer tree (T17's cause), and the
-  counter crossing's 96-bit increment takes 29 levels. None is mended yet (run T19).
-- Hold misses by 5.8 ps at FF at sign-off (2 endpoints at transform_rsp_valid_partition[1]) after the hold ECO
-  stage's 123 delay cells. Flat timing of both levels reads hold -14.4 ps at SS into u_partition_0's transform
-  response link and setup -125.0 ps at SS on input ports into clock gate enables (run T19). Two clock leaves that the stage split still read 62.3 and 64.9 ps at SS (run T19).
-- Only the slack group of the top's `signoff run` has run on T19's final database. On T15's final database (now gone) electrical
-  and clocks failed and slack missed (runs T16, T17).
+- The top misses setup on T20's final database at sign-off: output setup by 84.7 ps and setup by 19.6 ps (run
+  T20). The north partitions' scan outputs cross about 400 um of spine to their south-edge ports under the func
+  mode's 425 ps outside delay, through repeaters whose wires lie mostly on M2 and M3; the global router has no
+  per-net layer range, so the ECO could not move them up (run T20). The synchronized reset still reaches
+  `hit_out_valid` 31.3 ps late on the flow's extraction after its register was clocked one level earlier. Input
+  ports into clock gate enables miss by up to 19.6 ps.
+- Hold misses by 2.3 ps at SS on 26 endpoints (the top's transform response bus into u_partition_0), 2.1 ps at TT
+  and 0.8 ps at FF at sign-off (run T20). Flat timing of both levels reads setup -102.3 ps at SS on input ports and
+  hold -20.7 ps at SS and -8.9 ps at FF into u_partition_0's transform response link; its shift mode was not run
+  on T20.
+- Sign-off's clocks group: 511 of 4,770 port registers lie more than 5% of the period from the mean clock arrival
+  at SS (worst 132.2 ps late, in the result return's queues, three tree levels below their clock gates), and 12
+  register clock pins exceed the 60 ps edge at TT. An ECO that moved each leaf's far port registers to another
+  tree net was tried and dropped (run T20); the fix belongs to the tree stage.
 - Power shares and the IR map on routed netlists are T15's and C10's figures (run T16), on the typical SRAM view
-  and the RTL before the mend; they were not rerun on T19 and C13.
+  and the RTL before the mend; sign-off's power and ir groups pass on T20.
 - In the top's scan settings the exclusion pattern does not match the reset synchronizers' second flops, which
   synthesis names `clk_reset_n` and `apb_reset_n`; they stay out of the chains only because their cell has no scan
   twin. The top's floorplan check notes it.
