@@ -195,6 +195,8 @@ What went unchecked
 
 - Power shares and the IR map of the project's own scripts were not rerun (sign-off's power and ir groups pass).
 - The flat timing's shift mode.
+- The final stage's script (``flow/lib/finish.tcl``) now takes FINAL_SOURCE, so the partition's final stage, which
+  still reads its hold stage's database, has new inputs by content; it was not run again on them.
 - Which of the 511 port registers the tree stage could bring within the window, and at what cost in hold, was not
   studied beyond the dropped trial above.
 

@@ -30,7 +30,7 @@ exceeded the 60 ps clock edge at TT (64.6 ps). Run C13 mended both on the routed
 leaf ECO stage: four delay cells, one clock buffer among the leaf's 18 registers, and a detailed route of only the
 nets that changed. The partition now routes clean, meets setup (+9.0 ps at sign-off) and hold (at least 1.6 ps
 at FF and 4.9 ps at SS), every SRAM path meets setup by at least 89.5 ps at SS, and its whole `signoff run` gives
-SIGNOFF PASS on the scaled SRAM views. Its GDS and views are written, and the top has not yet been rebuilt on them.
+SIGNOFF PASS on the scaled SRAM views. Its GDS and views are written; the top's stages from its flavour ECO on (T19, T20) time it on them.
 
 Run T19 built the top on the current RTL to GDS. Its global placement holds the result return in a fence north
 of the keep-out's row, which took setup after the place stage from -390.1 ps (T18) to -42.4 ps, and it routes
