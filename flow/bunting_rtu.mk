@@ -9,7 +9,7 @@ export PARTITION_LIB_SS ?= build/traversal_partition/traversal_partition_SS.lib
 export PARTITION_LIB_FF ?= build/traversal_partition/traversal_partition_FF.lib
 export PARTITION_LIB_TT ?= build/traversal_partition/traversal_partition_TT.lib
 
-.PHONY: wire close floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
+.PHONY: wire close skew floorplan-top pdn-top place-top cts-top grt-top final-top gds-top bumps-top grid-ir-top route-top \
 	partition-views-interim check-floorplan-top check-floorplan-top-final ci-floorplan-top
 
 # Interim partition views from a placed or globally routed partition, until its routed views exist
@@ -185,6 +185,25 @@ $(BUILD)/8_close.odb: $(BUILD)/8_close.hash
 	@grep "^close: " $(LOGS)/8_close_route.log
 
 close: $(BUILD)/8_close.odb
+
+# Port register clock ECO on the timing ECO's database, a trial outside the final chain (run T21):
+# whole branches of the tree move toward the mean clock arrival (balancing buffers bypassed over late
+# branches, a tree buffer ahead of early ones, late leaves fed one level up), clock gates whose enable
+# misses setup get a tree buffer ahead, leaves with slow edges take the strongest tree buffer, hold
+# endpoints under the margin get delay cells, and the nets of output paths that miss setup are routed
+# again on M4 to M7. Only the nets that it changes are routed again, and the port reference pin is
+# chosen again on the new wires. It brought the port registers nearer the mean but broke setup and
+# hold between the register tree's leaves, so the final stage still reads the timing ECO's database.
+$(BUILD)/8_skew.hash: FORCE $(BUILD)/8_close.odb $(BUILD)/partition_libs.sha256
+	$(call hash,$(BUILD)/8_close.odb $(COMMON) $(TOP_FLOW)/skew.tcl $(TOP_FLOW)/skew_route.tcl $(TOP_FLOW)/reference.tcl $(TOP_FLOW)/clock.tcl $(LIB)/eco_route.tcl $(LIB)/extract.tcl $(LIB)/report.tcl $(SDC) $(BUILD)/partition_libs.sha256)
+
+$(BUILD)/8_skew.odb: $(BUILD)/8_skew.hash
+	$(call run,8_skew,$(OPENROAD) $(TOP_FLOW)/skew.tcl)
+	@grep "^skew: " $(LOGS)/8_skew.log
+	$(call run,8_skew_route,SKEW_ROUTE_LOG=$(LOGS)/8_skew_route.log $(OPENROAD) $(TOP_FLOW)/skew_route.tcl)
+	@grep "^skew: " $(LOGS)/8_skew_route.log
+
+skew: $(BUILD)/8_skew.odb
 
 FINAL_INPUTS := $(BUILD)/8_close.odb
 $(BUILD)/9_final.hash: $(BUILD)/8_close.odb
