@@ -419,6 +419,20 @@ something.
      - 0
      - 0
      - 10779
+   * - T21
+     - top
+     - 084e145
+     - port register clock ECO on T20's timing ECO database, a trial: one balancing buffer bypassed, three early
+       branches a tree buffer later, 25 leaf feeds, two clock gates a tree buffer later, seven leaf drivers
+       strengthened, 110 delay cells, 51 output path nets on M4 to M7; routed clean; 88 port registers beyond the
+       window instead of 512, hold and setup broken between leaves; not read by the final stage (flow's
+       extraction)
+     - -73.3
+     - -2307.1
+     - -30.8 (0.0 at SS)
+     - 0
+     - 0
+     - 10796
    * - V01
      - both levels
      - 005fade
@@ -511,6 +525,7 @@ Records
    T18_top_counter_mend
    T19_top_result_return_fence
    T20_top_timing_eco
+   T21_top_port_clock_eco
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

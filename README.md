@@ -41,7 +41,10 @@ node-visit counter's clock gate, clocks the synchronized reset's register one tr
 partition inputs with slow edges, and adds delay cells, and it routes only the nets that it changed, clean.
 On T20's final database the top's whole `signoff run` passes every group but slack and clocks (see Open items;
 electrical passed all its items and failed only on its pending row, now removed), and the top's floorplan and scan
-check passes. Top figures from T15 to T17 are on the RTL before the mend and on the
+check passes. Run T21 tried a port register clock ECO on T20's routed database (`make DESIGN=bunting_rtu skew`):
+on the flow's extraction it left 88 port registers beyond 5% of the period from the mean clock arrival instead of
+512, but broke hold (-30.8 ps at FF) and setup between the register tree's leaves that it fed one level up, so the
+final stage still reads T20's database and T21 was not signed off. Top figures from T15 to T17 are on the RTL before the mend and on the
 typical SRAM view.
 
 | Target | Specification | Measured | Run (commit) |
@@ -112,6 +115,7 @@ checks. It takes hours, and every step runs even after one has failed.
 | `make cts`, `grt`, `route`, `eco`, `hold`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, delay cells on the hold endpoints that remain and a buffer in each slow clock leaf, GDS and hand-off views |
 | `make place-top`, `cts-top`, `grt-top`, `final-top`, `gds-top` | top stages under `build/bunting_rtu/` |
 | `make DESIGN=bunting_rtu close` | the top's timing ECO on its hold stage database: the port reference pin that sign-off's slow corner chooses, clock delay for a counter whose registers miss setup, an earlier clock for registers that start short output paths, smaller delay cells and SLVT on short setup paths, delay cells at short hold endpoints, buffers at partition inputs with slow edges, and a detailed route of only the nets it changes; the final stage reads its database |
+| `make DESIGN=bunting_rtu skew` | a trial that the final stage does not read (T21, 084e145): the top's port register clock ECO on the timing ECO's database, which moves whole branches of the tree toward the mean clock arrival, feeds late leaves one level up, strengthens slow leaf drivers, adds delay cells, routes the output paths that miss setup on M4 to M7, and routes only the nets it changes |
 | `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes; with `WIRE_ECO=1` the flavour ECO reads its database, and without it the route stage's, since the stage's detailed route has not yet been seen to end (T16) |
 | `make bumps-top`, `grid-ir-top`, `route-top` | the bumps' feed points, early drop at the bumps, the spine cut table of the global route |
 | `make scan-sim`, `four-state` | scan shift through every chain, four-state simulation of the top |
@@ -138,7 +142,9 @@ Each stage saves its database and reruns only when the content of its inputs cha
 - Sign-off's clocks group: 511 of 4,770 port registers lie more than 5% of the period from the mean clock arrival
   at SS (worst 132.2 ps late, in the result return's queues, three tree levels below their clock gates), and 12
   register clock pins exceed the 60 ps edge at TT. An ECO that moved each leaf's far port registers to another
-  tree net was tried and dropped (run T20); the fix belongs to the tree stage.
+  tree net was tried and dropped (run T20). A second ECO, which moved whole branches and fed late leaves one level
+  up, brought the count to 88 on the flow's extraction but broke hold and setup between the fed leaves (run T21);
+  the ungated register tree's late leaves beside the keep-out belong to the tree stage.
 - Power shares and the IR map on routed netlists are T15's and C10's figures (run T16), on the typical SRAM view
   and the RTL before the mend; sign-off's power and ir groups pass on T20.
 - In the top's scan settings the exclusion pattern does not match the reset synchronizers' second flops, which
