@@ -11,8 +11,8 @@
 #   the chain;
 # - the highest branch whose port registers lie early, and none of whose registers would lie late,
 #   gets one tree buffer ahead of it;
-# - a late leaf of the tree that no chain feeds is fed from its parent's input net, through a tree
-#   buffer of its own beside the parent;
+# - a late leaf of the tree that no chain feeds can be fed from its parent's input net, through a
+#   tree buffer of its own beside the parent (no rounds since run T21);
 # - a clock gate whose enable misses setup gets a tree buffer ahead of its clock pin, where its
 #   registers lie early enough;
 # - leaves whose register clock pins have slow edges take the strongest tree buffer;
@@ -20,9 +20,11 @@
 # - hold endpoints under the margin get delay cells, as in the timing ECO.
 # Only the nets whose pins changed are routed again, by a step of its own
 # (flow/bunting_rtu/skew_route.tcl).
-# The stage is a trial that the final stage does not read: on run T21 it left 88 port registers
-# beyond the window instead of 512 on the flow's extraction, but the leaves that it fed one level up
-# broke hold (-30.8 ps at FF) and setup between the register tree's leaves.
+# The stage is a trial that the final stage does not read. On run T21 (084e145) it left 88 port
+# registers beyond the window instead of 512 on the flow's extraction, but the leaves that it fed one
+# level up broke hold (-30.8 ps at FF) and setup between the register tree's leaves, and an early
+# branch moved without setup room broke the transform response bus into the partitions. It now feeds
+# no leaf and moves an early branch only with that room.
 source flow/lib/load.tcl
 lappend vt_list SLVT
 lappend vt_tags SL
@@ -356,11 +358,17 @@ foreach inst [tree_cells] {
 
 # Worst setup of the paths that start at some registers, in ps
 proc setup_from {registers} {
+  global slack_correction
   set worst 1e6
   foreach register $registers {
     set clock_pin [get_pins [regsub -all {\\} [$register getName] {}]/CLK]
     foreach path_end [find_timing_paths -from $clock_pin -path_delay max -scenes slow -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path_end slack])}]
+      set slack [get_property $path_end slack]
+      set key "max slow [get_full_name [[$path_end path] pin]]"
+      if {[dict exists $slack_correction $key]} {
+        set slack [expr {$slack + [dict get $slack_correction $key]}]
+      }
+      set worst [expr {min($worst, $slack)}]
     }
   }
   return $worst
@@ -490,37 +498,64 @@ foreach entry [lsort -integer -index 0 $chain_ends] {
 
 # 2. Early branches
 # The highest tree cell with a port register beyond minus the goal, all of whose registers stay
-# within the goal one tree buffer later, gets a tree buffer ahead of it. Each round measures again.
+# within the goal one tree buffer later and start paths with a tree buffer's room over the setup
+# goal, gets a tree buffer ahead of it. On T21 the transform response bus registers, moved with
+# their branch without that room, missed setup into the partitions. Each round measures again, and
+# the rounds stop when one leaves more port registers beyond the goal than before it.
+proc beyond_count {offsets} {
+  global port_set goal
+  set count 0
+  dict for {name offset} $offsets {
+    if {[dict exists $port_set $name] && abs($offset) > $goal} {
+      incr count
+    }
+  }
+  return $count
+}
 set step [expr {[output_arrival [$block findInst root_delay_1]] - [output_arrival [$block findInst root_delay_0]]}]
+proc early_ok {inst offsets} {
+  global goal step setup_goal early_room
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set range [offset_range $inst $offsets]
+  if {![llength $range]} {
+    return 0
+  }
+  lassign $range port_min port_max all_min all_max
+  if {$port_min >= -$goal || $all_max + $step > $goal} {
+    return 0
+  }
+  set name [$inst getName]
+  if {![dict exists $early_room $name]} {
+    dict set early_room $name [setup_from [registers_below $inst]]
+  }
+  return [expr {[dict get $early_room $name] - $step >= $setup_goal}]
+}
 for {set round 1} {$round <= 3} {incr round} {
+  set early_room {}
+  set before [beyond_count $offsets]
   set chosen {}
   foreach inst [tree_cells] {
-    set range [offset_range $inst $offsets]
-    if {![llength $range]} {
+    if {![early_ok $inst $offsets] || [early_ok [tree_parent $inst] $offsets]} {
       continue
     }
-    lassign $range port_min port_max all_min all_max
-    if {$port_min >= -$goal || $all_max + $step > $goal} {
-      continue
-    }
-    # Keep only the highest: a parent that qualifies too takes its place
-    set parent [tree_parent $inst]
-    set parent_range [expr {$parent eq "NULL" ? {} : [offset_range $parent $offsets]}]
-    if {[llength $parent_range] && [lindex $parent_range 0] < -$goal && [lindex $parent_range 3] + $step <= $goal} {
-      continue
-    }
-    lappend chosen [list $inst $range]
+    lappend chosen [list $inst [offset_range $inst $offsets] [dict get $early_room [$inst getName]]]
   }
   if {![llength $chosen]} {
     break
   }
   foreach entry $chosen {
-    lassign $entry inst range
+    lassign $entry inst range room
     buffer_ahead $inst
-    puts [format "skew: %s, %d registers at %.1f to %.1f ps (port registers %.1f to %.1f ps), one tree buffer later" \
-      [$inst getName] [llength [registers_below $inst]] [lindex $range 2] [lindex $range 3] [lindex $range 0] [lindex $range 1]]
+    puts [format "skew: %s, %d registers at %.1f to %.1f ps (port registers %.1f to %.1f ps), setup from them %.1f ps, one tree buffer later" \
+      [$inst getName] [llength [registers_below $inst]] [lindex $range 2] [lindex $range 3] [lindex $range 0] [lindex $range 1] $room]
   }
   set offsets [port_census "after early round $round"]
+  if {[beyond_count $offsets] > $before} {
+    puts "skew: early round $round left more port registers beyond the goal, the last round"
+    break
+  }
 }
 
 # 3. Late leaves fed one level up
@@ -552,7 +587,11 @@ proc feed_gain {inst offsets} {
   }
   return $gain
 }
-for {set round 1} {$round <= 5} {incr round} {
+# T21 fed 25 leaves in five rounds and broke hold and setup between the register tree's leaves, so
+# the stage now feeds none (feed_rounds).
+set feed_rounds 0
+for {set round 1} {$round <= $feed_rounds} {incr round} {
+  set before [beyond_count $offsets]
   set chosen {}
   foreach inst [tree_cells] {
     set gain [feed_gain $inst $offsets]
@@ -582,6 +621,10 @@ for {set round 1} {$round <= 5} {incr round} {
       [$inst getName] [lindex $range 0] [lindex $range 1] [$parent getName] $gain]
   }
   set offsets [port_census "after late round $round"]
+  if {[beyond_count $offsets] > $before} {
+    puts "skew: late round $round left more port registers beyond the goal, the last round"
+    break
+  }
 }
 
 # 4. Clock gates whose enable misses setup

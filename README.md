@@ -137,8 +137,8 @@ Each stage saves its database and reruns only when the content of its inputs cha
   ports into clock gate enables miss by up to 19.6 ps.
 - Hold misses by 2.3 ps at SS on 26 endpoints (the top's transform response bus into u_partition_0), 2.1 ps at TT
   and 0.8 ps at FF at sign-off (run T20). Flat timing of both levels reads setup -102.3 ps at SS on input ports and
-  hold -20.7 ps at SS and -8.9 ps at FF into u_partition_0's transform response link; its shift mode was not run
-  on T20.
+  hold -20.7 ps at SS and -8.9 ps at FF into u_partition_0's transform response link; in its shift mode setup is
+  met and hold misses on the same paths by the same figures (T20).
 - Sign-off's clocks group: 511 of 4,770 port registers lie more than 5% of the period from the mean clock arrival
   at SS (worst 132.2 ps late, in the result return's queues, three tree levels below their clock gates), and 12
   register clock pins exceed the 60 ps edge at TT. An ECO that moved each leaf's far port registers to another
