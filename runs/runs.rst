@@ -433,6 +433,19 @@ something.
      - 0
      - 0
      - 10796
+   * - T22
+     - top
+     - 46a137f
+     - port register clock ECO rerun on T20's timing ECO database with whole branches only: one balancing buffer
+       bypassed, three early branches with setup room a tree buffer later, two clock gates a tree buffer later,
+       seven leaf drivers strengthened, 260 delay cells, 51 output path nets on M4 to M7; routed clean; 50 port
+       registers beyond the window; not read by the final stage (flow's extraction)
+     - -80.6
+     - -383.3
+     - -6.5 (0.9 at SS)
+     - 0
+     - 0
+     - 10798
    * - V01
      - both levels
      - 005fade
@@ -526,6 +539,7 @@ Records
    T19_top_result_return_fence
    T20_top_timing_eco
    T21_top_port_clock_eco
+   T22_top_port_clock_branches
    B01_bench_and_throughput
    M01_mutants
    V01_verification_checks

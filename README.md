@@ -44,7 +44,9 @@ electrical passed all its items and failed only on its pending row, now removed)
 check passes. Run T21 tried a port register clock ECO on T20's routed database (`make DESIGN=bunting_rtu skew`):
 on the flow's extraction it left 88 port registers beyond 5% of the period from the mean clock arrival instead of
 512, but broke hold (-30.8 ps at FF) and setup between the register tree's leaves that it fed one level up, so the
-final stage still reads T20's database and T21 was not signed off. Top figures from T15 to T17 are on the RTL before the mend and on the
+final stage still reads T20's database and T21 was not signed off. Its rerun with whole branches only (T22) left 50
+port registers outside the window, setup at -80.6 ps (T20: -81.8 ps) and hold at -6.5 ps at FF on the flow's
+extraction; it was not signed off either. Top figures from T15 to T17 are on the RTL before the mend and on the
 typical SRAM view.
 
 | Target | Specification | Measured | Run (commit) |
@@ -115,7 +117,7 @@ checks. It takes hours, and every step runs even after one has failed.
 | `make cts`, `grt`, `route`, `eco`, `hold`, `final`, `gds`, `views` | partition clock tree, routing, flavour swaps on the extracted routed wires, delay cells on the hold endpoints that remain and a buffer in each slow clock leaf, GDS and hand-off views |
 | `make place-top`, `cts-top`, `grt-top`, `final-top`, `gds-top` | top stages under `build/bunting_rtu/` |
 | `make DESIGN=bunting_rtu close` | the top's timing ECO on its hold stage database: the port reference pin that sign-off's slow corner chooses, clock delay for a counter whose registers miss setup, an earlier clock for registers that start short output paths, smaller delay cells and SLVT on short setup paths, delay cells at short hold endpoints, buffers at partition inputs with slow edges, and a detailed route of only the nets it changes; the final stage reads its database |
-| `make DESIGN=bunting_rtu skew` | a trial that the final stage does not read (T21, 084e145): the top's port register clock ECO on the timing ECO's database, which moves whole branches of the tree toward the mean clock arrival, feeds late leaves one level up, strengthens slow leaf drivers, adds delay cells, routes the output paths that miss setup on M4 to M7, and routes only the nets it changes |
+| `make DESIGN=bunting_rtu skew` | a trial that the final stage does not read (T21 at 084e145, T22 at 46a137f): the top's port register clock ECO on the timing ECO's database, which moves whole branches of the tree toward the mean clock arrival (and on T21 fed late leaves one level up), strengthens slow leaf drivers, adds delay cells, routes the output paths that miss setup on M4 to M7, and routes only the nets it changes |
 | `make DESIGN=bunting_rtu wire` | the top's wire ECO on its routed database: buffers on the nets that break the slew limit or slow setup on extracted wires, delay cells on hold misses, clock buffers for slow register clock edges, and a detailed route of only the nets it changes; with `WIRE_ECO=1` the flavour ECO reads its database, and without it the route stage's, since the stage's detailed route has not yet been seen to end (T16) |
 | `make bumps-top`, `grid-ir-top`, `route-top` | the bumps' feed points, early drop at the bumps, the spine cut table of the global route |
 | `make scan-sim`, `four-state` | scan shift through every chain, four-state simulation of the top |
@@ -144,7 +146,8 @@ Each stage saves its database and reruns only when the content of its inputs cha
   register clock pins exceed the 60 ps edge at TT. An ECO that moved each leaf's far port registers to another
   tree net was tried and dropped (run T20). A second ECO, which moved whole branches and fed late leaves one level
   up, brought the count to 88 on the flow's extraction but broke hold and setup between the fed leaves (run T21);
-  the ungated register tree's late leaves beside the keep-out belong to the tree stage.
+  with whole branches only it left 50 and a hold miss of 6.5 ps at FF (run T22, not signed off). The ungated
+  register tree's late leaves beside the keep-out belong to the tree stage.
 - Power shares and the IR map on routed netlists are T15's and C10's figures (run T16), on the typical SRAM view
   and the RTL before the mend; sign-off's power and ir groups pass on T20.
 - In the top's scan settings the exclusion pattern does not match the reset synchronizers' second flops, which
